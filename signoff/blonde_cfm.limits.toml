@@ -76,3 +76,8 @@ max = 1900
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze, the bounding box of the L that 46% utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 3830000

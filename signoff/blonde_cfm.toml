@@ -1,31 +1,12 @@
-include = "signoff/blonde_cfm.limits.toml"
-design = "design.json"
+include = ["signoff/blonde_cfm.limits.toml", "signoff/$variant.toml"]
+name = "blonde_cfm-$variant"
 patience = 3
 
-# Layout folder, which a run may point at a saved copy (-D layout=FOLDER)
+# Revision (base, eco1 or eco2) and the base's layout folder, which a run may
+# point at a saved copy (-D layout=FOLDER)
 [vars]
+variant = "base"
 layout = "build/flow"
-
-[files]
-synth = "build/synth/blonde_cfm.synth.v"
-odb = "$layout/6_final.odb"
-gds = "$layout/6_final.gds"
-
-# Outline at RTL freeze
-# The bounding box of the L that 46% utilization gave, 2,464.32 by 1,553.58 um
-# in the floorplan, which sign-off measures as 3.8293e6 um2 on the drawn layout.
-[[goal]]
-figure = "die_area_um2"
-max = 3830000
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/blonde_cfm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/blonde_cfm_shift.sdc"]
 
 # Memories
 [[macro]]

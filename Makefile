@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth synth-units synth-timing floorplan scan pdn place groute timing cts route final gds final-timing test test-model test-bench test-floorplan test-early signoff eco1-count clean FORCE
+.PHONY: all synth synth-units synth-timing floorplan scan pdn place groute timing cts route final gds final-timing test test-model test-bench test-floorplan test-early signoff clean FORCE
 FORCE:
 
 all: place
@@ -43,7 +43,8 @@ $(STAMPS)/pdn: $(FLOW_BUILD)/1_scan.odb flow/pdn.tcl FORCE ; $(stamp)
 $(STAMPS)/place: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/groute: $(FLOW_BUILD)/3_place.odb flow/groute.tcl FORCE ; $(stamp)
 $(STAMPS)/timing: $(FLOW_BUILD)/3_place.odb flow/report_timing.tcl $(SDC) FORCE ; $(stamp)
-$(STAMPS)/cts: $(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/cts.tcl flow/shift_hold.tcl $(SDC) FORCE ; $(stamp)
+$(STAMPS)/tree: $(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/cts.tcl $(SDC) FORCE ; $(stamp)
+$(STAMPS)/cts: $(FLOW_BUILD)/5_0_tree.odb flow/corners.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl flow/report_timing.tcl flow/route_eco.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/final: $(FLOW_BUILD)/6_route.odb flow/finish.tcl FORCE ; $(stamp)
 $(STAMPS)/gds: $(FLOW_BUILD)/6_final.def flow/gds.py FORCE ; $(stamp)
@@ -114,16 +115,21 @@ $(FLOW_BUILD)/4_groute.odb: $(STAMPS)/groute
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/4_groute.log flow/groute.tcl
 
 # Clock tree, routing and the final layout
-# The clock tree stage repairs setup and hold with the functional SDC, then
-# hold in scan shift in a session of its own.
+# The tree is built, then balanced and repaired with the functional SDC, then
+# hold is repaired in scan shift in a session of its own.
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 final: $(FLOW_BUILD)/6_final.gds
 gds: $(FLOW_BUILD)/6_final.gds
 
+$(FLOW_BUILD)/5_0_tree.odb: $(STAMPS)/tree
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_0_tree.log flow/cts.tcl
+
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(FLOW_BUILD)/logs
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_1_cts.log flow/cts.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_1_balance.log flow/balance.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_1_cts.log flow/cts_repair.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_2_shift_hold.log flow/shift_hold.tcl
 
 # Routing ends with two rounds of repair on the extracted wires, which are
@@ -228,18 +234,8 @@ signoff: final final-timing views
 	signoff run signoff/blonde_cfm.toml -j $(THREADS) || status=1; \
 	exit $$status
 
-# ECO 1 trial synthesis
-# The patch is applied to a copy of the RTL, and both are mapped unit by unit.
-ECO1_BUILD := $(BUILD)/eco1
-
-eco1-count: $(SYNTH_BUILD)/units.txt eco/eco1.patch
-	rm -rf $(ECO1_BUILD) && mkdir -p $(ECO1_BUILD)/units
-	cp -r rtl $(ECO1_BUILD)/rtl
-	patch -p1 -d $(ECO1_BUILD) < eco/eco1.patch
-	SYNTH_RTL=$(ECO1_BUILD)/rtl SYNTH_BUILD=$(ECO1_BUILD)/units SYNTH_FLAT=0 \
-	  yosys -q -l $(ECO1_BUILD)/units/synth.log -c flow/synth.tcl
-	python3 flow/synth_units.py $(SYNTH_BUILD)/units/units.json $(ECO1_BUILD)/units/units.json \
-	  | tee $(ECO1_BUILD)/difference.txt
+# ECO revisions
+include eco/eco.mk
 
 clean:
-	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(STAMPS) $(ECO1_BUILD) $(VIEWS_BUILD)
+	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(STAMPS) $(BUILD)/eco1 $(BUILD)/eco2 $(VIEWS_BUILD)

@@ -117,9 +117,24 @@ over the raster order. If every earlier residual lies in -64..63, the weights
 ``res = ((x + 64) mod 128) - 64`` lies in -64..63 again. The hardware therefore
 has no clamp on the level and no saturation on the residual.
 
-ECO 1 clamps every residual to -4B..+4B before its weights, B being the 4-bit
-bound (0 means no clamp). The clamp only narrows the range, so the argument
-still holds.
+In the ``eco1`` and ``eco2`` revisions every residual is clamped before its
+weights take it. B is the bound in GAIN[11:8] (0 to 15), and the clamped value
+replaces ``res`` wherever a later E uses it (the own 7/16 term, the three terms
+of the row below and ``Ebelow``). q is taken before the clamp.
+
+::
+
+   res = res                      if B = 0
+   res = clip(res, -4*B, 4*B)     if B > 0
+
+Like the residual, the bound counts in units of v, in which one gray level is
+128. A bound in single units would reach only 15, under a quarter of the free
+residual's -64..63, so each step of B is 4 units (1/32 of a level), and B = 1
+to 15 gives -4..4 up to -60..60. B = 15 still acts, on residuals of -64..-61
+and 61..63. The same bound holds for the carried error. The weights sum to 16,
+so with every term clamped E lies in -64B..64B and ``E >> 4`` in -4B..4B. The
+clamp only narrows the range, so the argument above still holds. B = 0, the
+reset value, is the base revision's quantizer.
 
 Number formats
 --------------
@@ -236,10 +251,12 @@ residual are bit fields of its result. Because the path from lane k - 1's
 residual register is part of the loop, the diffusion stages of all lanes are
 placed together near the inner corner of the L.
 
-After placement the loop must use at most 60% of the period at the slow corner,
-clock-to-output and setup included (5.22 ns of 8.695 ns). The remainder covers
-the setup uncertainty, the 5% derate and the compare and select that ECO 1 adds
-on the residual word.
+After placement the loop must use at most 60% of the period at the slow corner
+(5.22 ns of 8.695 ns). The loop's share is the period less the slack of the
+worst path from a residual register to a residual register, as the flow's
+timing report gives it, so clock-to-output, setup, wires, the setup uncertainty
+and the 5% derate are all inside it. The remaining 40% is kept for the compare
+and select that ECO 1 adds on the residual word.
 
 Output FIFO and clock gates
 ---------------------------
@@ -548,7 +565,9 @@ Metal5, horizontal, is the only signal layer over a macro, so north-south nets
 pass the array at its ends. Placement gives every net with pins on both sides
 of the array a buffer beside its driver, since the detour is longer than the
 placer's and the repair steps' estimates, and a macro pin counts on the side
-that its edge faces. Soft blockages keep the placer from packing the
+that its edge faces. The macro inputs of such a net on the far side from its
+driver first get a buffer of their own outside their halo, so that no macro
+input net runs round the array. Soft blockages keep the placer from packing the
 channel mouths. A script computes every macro, halo and pin group from the die
 size and queried objects, and no coordinate is typed in.
 
@@ -599,7 +618,19 @@ No clock wire may cross the memory array, because only Metal5 passes over it.
 A tree buffer whose loads all lie on the other side of the array is moved to
 them, and a leaf with sinks on both sides gives its far sinks a buffer of
 their own. Each macro hangs on its own leaf buffer, fed from an ungated tree
-net within 400 um whose arrival is nearest the registers' mean.
+net within 400 um whose arrival is nearest the registers' mean. A leaf buffer
+that legalization left more than 100 um from its flops goes back to them.
+
+The tree builder balances the clock gates' subtrees only coarsely, so the
+built tree is padded. On global-route wires every branch whose latest sink
+arrives early gets a chain of delay cells, started and ended by a strong
+buffer, in front of its driver, and the chain is placed as high in the tree as
+the branch's latest sink allows. The target is the arrival that 99% of the
+flops precede. Each of four passes pads four fifths of what is missing and
+routes again only the nets that changed, because a pad that overshoots cannot
+be taken back. Global-route wires of nets that run round the array differ
+from their extracted delay by up to 1 ns, which limits what the padding
+reaches (see the run records from r11 on).
 
 The design has full scan with eight chains. In shift mode both clocks run at
 25 MHz from the tester, and no chain mixes clock domains. The ``reg_clk`` flops
@@ -622,25 +653,225 @@ the drawn layout meets (3.8293e6 um2 in run r06).
 Coverage of lines and branches is held at 90% in continuous integration.
 
 
+Revisions
+=========
+
+The block is built in three revisions of one design. ``base`` is the frozen
+RTL. ``eco1`` adds ECO 1, the residual clamp, to it, and ``eco2`` adds ECO 2,
+the stall flag, to ``eco1``. Each ECO is an RTL patch and a script on a routed
+database, ECO 1 on the base revision's and ECO 2 on the ``eco1`` revision's,
+and each revision is signed off against the same limits. With GAIN[11:8] at its
+reset value of 0 and the stall flag ignored, every revision gives the base
+revision's subpixels and beats.
+
+The base and the ECO revision are both delivered, so the ECO revision is
+``eco2`` and carries both ECOs. The ECO script is generic and takes a routed
+database and the patched RTL. If ECO 1 is not approved, the same script applies
+ECO 2 alone to the base revision's database.
+
 ECO readiness
-=============
+-------------
 
-After netlist freeze the clock tree and macro placement stay fixed, and each
-ECO adds or moves at most 1% of the instances. New flops join existing clock
-leaves and scan chains. The placement keeps free rows and spare leaf fanout
-near each lane's diffusion stage and near the register file. The register map
-reserves both ECOs' bits, so neither changes an address decode.
+After netlist freeze the clock tree and macro placement stay fixed. Each ECO
+adds or moves at most 1% of the placed instances except fill and tap cells,
+counted on the routed base, and the cells that the ECO script adds in its
+repair count too. New flops join existing clock leaves and scan chains. The
+placement keeps free rows and spare leaf fanout near each lane's diffusion
+stage, near the input stage and near the register file.
 
-=======  ==========================================  ==========================
-ECO      Function                                    Cost
-=======  ==========================================  ==========================
-ECO 1    the residual clamp of section Quantizer,    a compare and select of
-         with its bound in GAIN[11:8]                about 60 cells a lane on
-                                                     the loop, which uses the
-                                                     loop's 40% reserve, plus
-                                                     the field's staging, copy
-                                                     and shadow bits
-ECO 2    the stall flag in STATUS[2]                 a stall counter, the flag
-                                                     and a synchronizer each
-                                                     way, about 40 cells
-=======  ==========================================  ==========================
+From this revision of the flow the input stage is kept beside the fetch pins on
+the west edge. The placement script moves the input stage's registers, and the
+logic that feeds only them, into a box that spans the fetch pins. The ECO script
+places every new flop beside the cells that it connects to and hangs it on the
+nearest clock leaf with a spare place, so a new flop on a fetch-stream path
+sits with the other port registers.
+
+The base register map reserves both ECOs' bits, so neither ECO moves a field or
+maps a new address. ECO 1 widens GAIN to bits 11:0. ECO 2 adds a write decode
+for STATUS (0x0D), whose writes the base revision ignores, and bit 2 of its read
+data.
+
+=======  ==============================  ======================================
+ECO      Function                        Cost
+=======  ==============================  ======================================
+ECO 1    the residual clamp of section   244 cells in the unit-by-unit mapping
+         Quantizer, with its bound in    of run r01, 0.60% of that mapping's
+         GAIN[11:8]                      40,807 cells, 52 a lane on the loop
+                                         plus the field's staging, copy and
+                                         shadow bits
+ECO 2    the stall flag in STATUS[2]     a run counter, pending, the flag, its
+                                         handshake with a synchronizer each
+                                         way, the window level in
+                                         ``cfm_input`` and the STATUS write
+                                         decode, about 40 cells (estimate)
+=======  ==============================  ======================================
+
+Both costs are estimates until the ECO script reports its count against the
+routed base.
+
+ECO 1, residual clamp
+---------------------
+
+The clamp is defined bit for bit in section Quantizer. In hardware it sits
+between the residual field of the loop's sum and the residual register of
+every lane, so the register holds the clamped word
+
+::
+
+   free = u[10:4] - 64
+   res  = free                          if B = 0
+   res  = clip(free, -4*B, 4*B)         if B > 0
+
+and the lane's own 7/16 term, the lower lane's terms and the error memory's
+``Ebelow`` all take it. The level ``q = u[14:11]`` does not pass the clamp.
+``4*B`` is ``{B, 2'b00}``, at most 60, so the limits and the clamped word fit
+the residual's 7 bits and the loop's operands keep their widths and offsets.
+
+B comes from GAIN[11:8] through the staging register, the transfer copy and
+the shadow register like every other field, and the shadow's reset value is 0.
+It therefore changes only between frames, at a load. The shadow sits with the
+other shadows in the south strip, so B's four nets run from it to the lanes'
+diffusion stages across the memory array and detour around one of its ends
+(section Macro rows). After placing the new cells, the ECO script repairs slew,
+capacitance and timing on global-route wires, which take that detour, and so
+buffers these nets.
+
+The clamp lengthens the loop of every lane by a compare against ``4*B`` and a
+two-level select. The loop's share is the one defined in section The diffusion
+loop, the period less the slack. A figure without wires is not added to a
+routed one. Instead, the routed base loop is scaled by the growth that the
+clamp gave in the unit-by-unit mapping of run r01, without wires, where the
+loop went from 2.826 ns to 3.815 ns.
+
+=============================================================  =========  ======
+Loop at the slow corner, period less slack                     ns         Share
+=============================================================  =========  ======
+period                                                         8.695      100%
+mapping of run r01 without wires                               2.826      32.5%
+the same with the clamp                                        3.815      43.9%
+routed base, run r08                                           4.930      56.7%
+routed with the clamp, 4.930 x 3.815 / 2.826 (estimate)        6.655      76.5%
+slack left (estimate)                                          2.040      23.5%
+=============================================================  =========  ======
+
+The estimate stands until the ECO 1 script on the routed base measures the
+loop. The ECO must place the clamp cells in the free rows beside each lane's
+residual register to keep their wires short. The 60% limit applies to the
+base revision only, and the ``eco1`` and ``eco2`` revisions must meet setup at
+the slow corner on this path like on every other.
+
+ECO 2, stall flag
+-----------------
+
+STATUS[2] is set when the fetch unit leaves the block waiting inside a stripe
+for longer than the lane offset of two cycles, and writing 1 to it clears it.
+*Blonde-CFM interface*, section Stall flag, defines the stall edges, the set,
+clear and priority rules, the latency and each reset's outcome. This section
+gives the structure behind them.
+
+The pixel side lives in ``cfm_stall_flag`` (instance ``u_stall``) and takes
+from ``cfm_input`` a registered level that is high while a stripe's window is
+open (from the transfer of column 0 to the transfer of column W - 1). A stall
+edge is that level and ``in_ready`` high with ``in_valid`` low, one gate from
+the port into the run counter. The run counter and pending therefore end
+fetch-stream input paths like the input stage's registers, with the 4.135 ns of
+section Port budgets and the skew limit at port registers. The ECO script
+places them with the input stage beside the fetch pins, on the nearest clock
+leaf with a spare place (section ECO readiness).
+
+=====================  =======  ==============================================
+Register               Clock    Function
+=====================  =======  ==============================================
+run counter (2 bits)   pclk     counts consecutive stall edges up to 3, and
+                                returns to 0 at any other edge
+pending                pclk     set at a run's third edge, cleared when the
+                                request rises, set winning over clear
+``request``            pclk     rises at an edge before which pending is set,
+                                ``request`` is low and the synchronized
+                                acknowledge is low. Falls at an edge before
+                                which the synchronized acknowledge is high.
+``acknowledge``        reg_clk  follows the synchronized request
+flag                   reg_clk  set when the synchronized request is high and
+                                ``acknowledge`` low, cleared by a write of 1 to
+                                STATUS[2], set winning over clear
+=====================  =======  ==============================================
+
+``request`` crosses to ``reg_clk`` and ``acknowledge`` back to ``pclk``, each
+through ``cfm_sync`` (two flops, no reset), a four-phase level handshake like
+the configuration transfer's. In this revision the functional clocks meet in
+``cfm_stall_flag`` as well as in ``cfm_cfg_xfer``. ``pclk_rst_n`` clears the
+run counter, pending and ``request``, and ``reg_rst_n`` clears ``acknowledge``
+and the flag, both asynchronously. The ``eco2`` sign-off configuration lists
+``u_stall.request`` and ``u_stall.acknowledge`` under the scheme
+``synchroniser``, beside the transfer's request and acknowledge, and its
+constraints bound each into its synchronizer by one ``pclk`` period and cut
+only the hold check, as for the transfer.
+
+Without resets no stall is lost, for these reasons.
+
+#. Pending is cleared only in the cycle in which a request rises, and a stall
+   recorded in that cycle keeps it set. A request rises only when the previous
+   handshake has ended, so every recorded stall either joins a request that
+   rises after it or waits for the next one.
+#. A request stays high until its acknowledge returns, and the register side
+   raises ``acknowledge`` only in the cycle in which it sets the flag. So every
+   request sets the flag exactly once.
+#. The clear never crosses. It acts on the flag at its own access edge, and
+   the pixel side neither sees it nor drops a stall because of it. A set at the
+   same edge wins, and a later set sets the flag again.
+
+A reset can break the second reason. After ``reg_rst_n`` alone a request that
+is still high can set the flag a second time, and after ``pclk_rst_n`` a
+request cut short may set it or not (*Blonde-CFM interface*, section Stall
+flag).
+
+A run needs three stall edges and two runs need another edge between them, so
+the third edges of two runs are at least four ``pclk`` cycles (34.8 ns) apart,
+more than a ``reg_clk`` period. Stalls that meet one handshake in flight merge
+into the next request, and the flag, being one bit, shows them as one set in
+any case.
+
+=============================================  =============  ===============
+Step of the handshake, wires included          Clock          At most
+=============================================  =============  ===============
+third stall edge to ``request`` high           pclk           1 cycle, 8.7 ns
+``request`` to flag and ``acknowledge``        reg_clk        8.7 ns wire and
+                                                              4 edges, 88.7 ns
+``acknowledge`` to ``request`` low             pclk           8.7 ns wire and
+                                                              4 edges, 43.5 ns
+``request`` low to ``acknowledge`` low         reg_clk        88.7 ns
+``acknowledge`` low to the next ``request``    pclk           43.5 ns
+=============================================  =============  ===============
+
+The four edges are two for the synchronizer, one more when its first flop
+samples the change too close to resolve it, and one for the logic behind it.
+The flag is therefore set at most 97.4 ns after the third stall edge when no
+set is crossing. A stall recorded just as a request rises waits for that whole
+handshake (264.4 ns) and its own request (88.7 ns), 353.1 ns at most. In RTL
+simulation, without metastability or wires, the first step takes one ``pclk``
+cycle and every other step exactly three rising edges of the receiving clock,
+counted from the first one strictly after the change (*Blonde-CFM interface*,
+section Stall flag).
+
+The reset lengths of section Resets still hold, and neither reset has to wait
+for the flag's handshake. After ``reg_rst_n`` alone a request that is still
+high is acknowledged once the register side leaves reset, so the handshake ends
+as usual, with a second set when the first had already arrived.
+
+After ``pclk_rst_n`` the pixel side starts again with ``request`` low, and an
+acknowledge left from the cut handshake must not answer a new request. The
+register side's ``acknowledge`` is low for good at most 88.7 ns after the reset
+falls (the step from ``request`` low), and the pixel side's synchronized
+acknowledge at most 34.8 ns later (8.7 ns of wire and three ``pclk`` edges),
+123.5 ns in all. The earliest new request rises at the ninth ``pclk`` edge after
+``pclk_rst_n`` rises. Two edges are for the release synchronizer, one each for a
+pending load, ``in_ready`` and column 0, three for the stall edges and one for
+the request. After a reset of 80 ns that is 149.6 ns after the fall, later than
+any acknowledge from before it.
+
+With both resets low, ``request`` falls with ``pclk_rst_n`` and is low at the
+register side's synchronizer 8.7 ns later at most. If ``pclk_rst_n`` falls at
+least 30 ns before ``reg_rst_n`` rises, the synchronizer's first edge after the
+release therefore samples it low with 21.3 ns to spare, and no set from before
+the resets arrives. In RTL simulation it is enough that ``pclk_rst_n`` falls
+before ``reg_rst_n`` rises.

@@ -365,34 +365,4 @@ foreach memory $memories {
     [$inst getName] [$parent getName] $best_distance $arrival [dict get $register_arrival $clock]]
 }
 
-# Time the built tree
-# The port budgets count from the mean arrival at the registers, so the SDC
-# is read again now that the clocks are propagated.
-set ::clock_tree_built 1
-read_sdc constraints/blonde_cfm_func.sdc
-detailed_placement
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair setup, then hold at both corners
-# Both margins cover the move from estimated to extracted wires.
-repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.08
-detailed_placement
-check_placement -verbose
-
-# Report the tree and the slack at both corners
-estimate_parasitics -placement
-set report_dir $build/reports/5_cts
-file mkdir $report_dir
-foreach corner {slow fast} {
-  report_clock_skew -setup -scenes $corner -digits 3 > $report_dir/skew_$corner.rpt
-  report_clock_latency -scenes $corner -digits 3 > $report_dir/latency_$corner.rpt
-  puts [format "cts: func %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $corner \
-    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
-report_clock_latency -scenes slow -digits 3
-
-write_db $build/5_1_cts.odb
+write_db $build/5_0_tree.odb

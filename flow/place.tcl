@@ -84,6 +84,56 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Give each side's macro inputs a driver on that side
+# Row B's address pins face north, and in run r08 their nets came from the
+# context control south of the array, round its west end, with 0.96 ns of slew.
+# The macro pins on the far side of a crossing net take a buffer outside their
+# halo, so that no macro input net crosses the array.
+set dbu [$block getDbUnitsPerMicron]
+set array_middle [expr {($array_bottom + $array_top) / 2}]
+set halo_gap [expr {45 * $dbu}]
+set sided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set by_side [dict create north {} south {}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_side [expr {$y > $array_middle ? "north" : "south"}] $iterm
+  }
+  if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set driver_side [expr {$y > $array_middle ? "north" : "south"}]
+  foreach side {north south} {
+    set far [dict get $by_side $side]
+    if {$side eq $driver_side || ![llength $far]} {
+      continue
+    }
+    set x_sum 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+    }
+    set x [expr {double($x_sum) / [llength $far] / $dbu}]
+    set y [expr {($side eq "north" ? $array_top + $halo_gap : $array_bottom - $halo_gap) / double($dbu)}]
+    incr sided
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -location [list $x $y] -buffer_name macro_side_buffer_$sided -net_name macro_side_net_$sided
+  }
+}
+puts "place: gave $sided groups of macro inputs a driver on their own side"
+
 set crossing {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {

@@ -182,9 +182,19 @@ Review of the specification
        that the skid buffer never holds two beats, because ``in_ready`` falls
        while the credit can still take one more beat.
      - low
-     - None. The second entry is logic that no input reaches, and it stays
-       as the plan's two-entry skid buffer until a change of the input stage
-       has a reason of its own.
+     - None for the skid buffer. The second entry is logic that no input
+       reaches, and it stays as the plan's two-entry skid buffer until a
+       change of the input stage has a reason of its own. The extra reads
+       break the rule that a read is issued only when its data will be
+       consumed, which shows on the memory enables alone. A checker bound to
+       each memory macro, which requires every word to alternate between a
+       write and a read, caught the first mutant in a manual run (the workload
+       run printed a read of word 0 not written since its last read) and
+       passed on the unmodified RTL in every bench run and on both netlists.
+       The sign-off command's design check refuses a testbench that reaches
+       inside the design (bench/inside), so the checker is not part of the
+       testbench and the mutant remains a listed survivor. Both mutant bars
+       are met without it (96.7% and 95% in run r08).
      - Mutant runs of the sign-off command (listed survivors)
    * - L2
      - The flow's timing report and its repair do not time the clock-gating
@@ -213,3 +223,231 @@ Review of the specification
      - medium
      - Open. A placement constraint must keep them by the fetch pins.
      - ``signoff/pending``, runs r08 and r09
+
+Review of the ECO revisions
+===========================
+
+The text of ECO 1 and ECO 2 was worked through the cases below against the
+requirements, using *Blonde-CFM specification* (sections Quantizer, The
+diffusion loop and Revisions) and *Blonde-CFM interface* (sections Register
+map, Stall flag, Where requests meet and Resets). Crossings and resets were
+followed edge by edge, once with the crossing's wire at its bound of one
+``pclk`` period and once without wires, as RTL simulation sees them. The
+patches were not part of this review. The ``eco1`` and ``eco2`` runs named
+here are the runs of each revision's patched testbench, which the patches in
+``eco/`` carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ECO 2 takes a stall edge from ``in_valid`` through one gate into the
+       run counter and pending, so these new flops end fetch-stream port
+       paths, with 4.135 ns inside the block and the 0.5 ns limit on skew at
+       port registers. Their reserve is near the input stage, whose control
+       registers sit south of the array, where ``u_input.ready_q`` already
+       arrives 0.687 ns late in r08 (L4). With the clock tree frozen, a flop
+       that joins such a leaf fails the skew check of ``eco2``, and the wire
+       from the west pins comes out of the same 4.135 ns.
+     - high
+     - Fixed by placement, and the counting is unchanged. From this revision of
+       the flow the placement script keeps the input stage beside the fetch
+       pins on the west edge, and the ECO script places every new flop beside
+       the cells that it connects to, on the nearest clock leaf with a spare
+       place. The run counter and pending therefore sit with the port
+       registers. The text is in *Blonde-CFM specification*, sections ECO
+       readiness and ECO 2, stall flag.
+     - Port budgets and skew at port registers, and setup at the slow corner,
+       at sign-off of ``eco2``. The ECO script's report of each new flop's
+       clock leaf and distance.
+   * - E2
+     - ECO 1 waits on the image-quality approval and ECO 2 on the register
+       map approval, and the requirements put each ECO script on the routed
+       base database. The text builds ECO 2 on the ``eco1`` database and
+       defines no revision with ECO 2 alone. If ECO 2 is approved and ECO 1
+       is not, the ECO revision cannot be built.
+     - medium
+     - Fixed in *Blonde-CFM specification*, section Revisions. The base and the
+       ECO revision are both delivered, so the ECO revision, ``eco2``, carries
+       both ECOs, and ECO 2 stays on the ``eco1`` database. The ECO script is
+       generic (a routed database and the patched RTL), so if ECO 1 is not
+       approved the same script applies ECO 2 alone to the base database.
+     - Equivalence of each ECO's database with its patched RTL, and sign-off of
+       ``eco1`` and ``eco2``.
+   * - E3
+     - B's shadow sits with the other shadows in the transfer logic of the
+       south strip, and the clamps sit in the diffusion cluster by the inner
+       corner. Its four nets therefore have pins on both sides of the memory
+       array and detour around an end, the kind of net that gave 29 of r06's
+       64 capacitance misses on the coefficient shadows (L3). ECO 1 places
+       only the clamp cells, and its 244 cells include no buffer for these
+       nets.
+     - medium
+     - Fixed in *Blonde-CFM specification*, sections ECO readiness and ECO 1,
+       residual clamp. The shadow stays in the south strip. After placing the
+       new cells, the ECO script repairs slew, capacitance and timing on
+       global-route wires, which take the detour, so it buffers B's four nets.
+       The cells that it adds count against the 1%.
+     - Slew, capacitance and fanout at sign-off of ``eco1``. The ECO 1 instance
+       count in its run record.
+   * - E4
+     - A run's set is sent at once "unless an earlier set is still
+       crossing", which the text does not define, and the handshake stays
+       busy for up to 175.7 ns after the set has arrived. Take run 1's third
+       stall edge at 0 ns, its set read and cleared, and run 2's third stall
+       edge at 150 ns. Read as "not yet arrived", the text expects run 2's set
+       by 247.4 ns. The design sends it when the handshake ends (273.1 ns at
+       most), and it arrives by 361.8 ns, which is within the 353.1 ns given
+       for a run that waits. In RTL simulation, a ``reg_clk`` edge in the
+       same time step as the sending ``pclk`` edge is not placed before or
+       after it either.
+     - medium
+     - Fixed in *Blonde-CFM interface*, section Stall flag. A set is crossing
+       at every ``pclk`` edge after the one that sends it, up to and including
+       the edge at which the pixel side's synchronized acknowledge falls, and a
+       run's set is sent at the first edge after its third stall edge at which
+       no set is crossing. In RTL simulation a change is first seen at the
+       first edge of the other clock strictly after it, and an edge in the same
+       time step samples the old value. The figures of 97.4 ns and 353.1 ns
+       hold under this definition and are kept. In the case above run 2's set
+       arrives at most 211.8 ns after its third stall edge.
+     - ``eco2`` run ``stalls``, with a second run's third stall edge 4 to
+       40 ``pclk`` cycles after the first, with and without a clear once the
+       first set has arrived. ``eco2`` run ``stalls``, with the set at
+       exactly the third ``reg_clk`` edge, edges of both clocks in one time
+       step included.
+   * - E5
+     - Take ``reg_clk`` edges at 4 + 20n ns, ``reg_rst_n`` low from 0 to
+       80 ns while a set sent at -5 ns is crossing, ``pclk_rst_n`` falling at
+       78 ns, and the crossing's wire at 8.7 ns. The request synchronizer
+       samples 1 at 84 ns, its second flop holds 1 until 124 ns, and 124 ns
+       is the register side's first edge out of reset, so the flag is set
+       there and the second access reads 1. The row for both resets says
+       that the flag reads 0 until the next run's set. Without wires, as in
+       RTL simulation, the row holds.
+     - low
+     - Fixed in *Blonde-CFM interface*, section Stall flag (row for both
+       resets), with the reason in *Blonde-CFM specification*, section ECO 2,
+       stall flag. The row holds when ``pclk_rst_n`` falls at least 30 ns
+       before ``reg_rst_n`` rises, and in RTL simulation whenever it falls
+       before ``reg_rst_n`` rises. After a later fall, a set sent and not yet
+       arrived may arrive as in the ``reg_rst_n`` row.
+     - ``eco2`` run ``both_resets``, with a set crossing and ``pclk_rst_n``
+       falling at each ``pclk`` edge of the ``reg_rst_n`` pulse. Crossings at
+       sign-off of ``eco2`` for the one-period bound.
+   * - E6
+     - The 60% limit of The diffusion loop leaves the setup uncertainty and
+       the derate to the remainder, while the ECO 1 table takes the flow's
+       share, the period less the slack, which holds both. The clamp's
+       0.989 ns comes from a mapping without wires and gets only the derate,
+       although the base loop grew from 2.826 ns in that mapping to 4.930 ns
+       after routing. Scaled by the same growth, the clamp takes about
+       1.73 ns, the loop 6.66 ns (76.5%) and the slack is 2.04 ns, not
+       2.727 ns. Setup still holds.
+     - low
+     - Fixed in *Blonde-CFM specification*, sections The diffusion loop and ECO
+       1, residual clamp. The loop's share is defined once, as the period less
+       the slack, which is the figure of the flow's report, and the 60% limit
+       applies to the base revision only. The ECO 1 estimate scales the routed
+       base by the trial mapping's growth, 3.815 / 2.826. The corrected
+       estimate is 6.655 ns (76.5%) for the loop with the clamp and 2.040 ns of
+       slack, in place of 5.968 ns (68.6%) and 2.727 ns.
+     - The loop's share in the flow's timing report (56.7% in r08). Setup at
+       the slow corner at sign-off of ``eco1`` and ``eco2``, with the measured
+       share in the ``eco1`` run record.
+   * - E7
+     - Software that reads STATUS with bit 2 at 0 and then writes 1 to bit 2
+       out of habit, at a frame start for example, removes a set that
+       arrived between the two accesses, so that stall is never reported.
+       The interface only says that a clear cannot remove a set that has not
+       yet arrived.
+     - low
+     - Fixed in *Blonde-CFM interface*, section Stall flag. You write 1 to
+       STATUS[2] only after a read has returned it as 1, and the text says what
+       a clear written after a read of 0 can remove.
+     - ``eco2`` run ``stalls``, with a clear one edge before, at and one
+       edge after a set's arrival, each followed by a read.
+   * - E8
+     - The specification gives two reasons that hold only without resets.
+       It says that every request sets the flag exactly once, but its reset
+       rules let one request set it twice after ``reg_rst_n`` and not at all
+       after ``pclk_rst_n``. It says that neither reset waits for the
+       handshake because a request rises only after ``acknowledge`` is seen
+       low. After ``pclk_rst_n``, however, an acknowledge pulse from a
+       handshake that the reset cut short can pass the pixel side's
+       synchronizer until about 104 ns after the reset fell, later than the
+       pixel side can leave reset (97.4 ns). A new request stays clear of it
+       only because the earliest one rises six cycles later (about 150 ns).
+     - low
+     - Fixed in *Blonde-CFM specification*, section ECO 2, stall flag. "No
+       stall is lost" and "exactly once" hold without resets, and the reset
+       cases refer to the interface's rows. The second reason is now a timing
+       argument. After ``pclk_rst_n`` the synchronized acknowledge is low for
+       good within 123.5 ns, and the earliest new request rises 149.6 ns after
+       the reset fell. In *Blonde-CFM interface*, section Stall flag, a run
+       sends one set instead of setting the flag once.
+     - ``eco2`` run ``pclk_reset`` and ``reg_reset``, with each reset at 80 ns in each cycle of
+       the flag's handshake, and ``pclk_rst_n`` followed at once by a pending
+       update, a frame start and a stall of three cycles.
+   * - E9
+     - The 0.60% of ECO 1's 244 cells rests on an instance count that the
+       text does not give, since 244 is 0.69% of the trial mapping's 35,546.
+       The base revision ignores writes to STATUS, so its netlist has no
+       write strobe for address 0x0D. ECO 2 must add one, against "neither
+       changes an address decode", and its estimate of about 40 cells leaves
+       the strobe and the window level in ``cfm_input`` out.
+     - low
+     - Fixed in *Blonde-CFM specification*, section ECO readiness. The 1% is
+       counted on the routed base, as placed instances except fill and tap
+       cells, with the repair's cells included. The 0.60% names its base, the
+       40,807 cells of the unit-by-unit mapping of r01. ECO 2 adds a write
+       decode for STATUS, and its cost includes the decode and the window
+       level.
+     - Each ECO's instance count against the routed base, in its run record.
+       ``eco2`` run ``stalls`` for the write decode.
+   * - E10
+     - A fetch gap of five cycles inside a stripe, with the output holding
+       the pipeline at its third edge, gives two stall edges, one edge with
+       ``in_ready`` low and two more. The run restarts and the flag stays 0,
+       although the fetch unit offered nothing for five cycles, and the
+       requirement speaks only of input that stalls for longer than the lane
+       offset.
+     - low
+     - None. The interface states the rule and its reason, since the block
+       waits on the output at that edge. The rule belongs with the register
+       map, whose approval is pending.
+     - ``eco2`` run ``stalls``, with gaps of two and three cycles and
+       this split gap.
+
+The following cases were also worked through and found sound. Two runs cannot
+both reach their third stall edge within one ``reg_clk`` period, because their
+third edges are at least four ``pclk`` cycles (34.8 ns) apart, and closer runs
+merge as E4 describes. A write of 1 to STATUS[2] at the edge at which a set
+arrives leaves the flag at 1 in both documents, and a read at that edge returns
+0 and the next read 1. A stall that begins before the transfer of column W - 1
+lies inside the window and counts, in the first stripe and the stripe marked
+by ``in_last`` too. Edges after that transfer, in padding, bubbles, the flush
+stripe and between frames, do not count, so a run cannot straddle a stripe or
+a frame. A level set at column 0's transfer and cleared at column W - 1's
+gives the edges strictly between them, also when the next stripe's column 0
+follows at the next edge. ``reg_rst_n`` alone while a set is crossing sets the
+flag at the first edge out of reset, so the first access reads 0 and later
+ones read 1. ``pclk_rst_n`` alone in any step of the handshake gives at most
+one set, and the 60 ns rule for a set already sent holds with margin (48.7 ns
+would do). On saturated white with the default matrix (v = 1,919), B = 0 gives
+the base revision's levels, with scattered 14s, while B = 1 and B = 15 keep
+every level at 15 because ``E >> 4`` stays above -63, and B = 15 still clamps
+residuals of -61. B and W change only at a load between frames, so a frame,
+its flush stripe and its error memory use one value of each. GAIN[11:8] reads
+back the staging register, so after ``reg_rst_n`` alone it reads 0 while the
+shadow keeps the old B, as every field does. These cases are covered by the ``eco1``
+run ``saturate`` (B = 0, 1 and 15 on the saturated frames and on a frame of
+flat colour fields, and B = 2, 4, 8 and 11 on gradient frames, compared with
+the model), the ``eco1`` run ``regs`` (B written, read back and loaded) and
+the ``eco2`` runs named in the table.

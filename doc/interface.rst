@@ -243,29 +243,49 @@ Address        Name      Bits                                       Access  Rese
                                                                             else 0x0000
 0x09           PHASE     [1:0] ``phase0``, [3:2] ``row_step``.      RW      0x0004
                          Writing 3 to a field stores 0.
-0x0A           GAIN      [7:0] gain, unsigned 4.4. [11:8] reserved  RW      0x0000
-                         for the ECO 1 bound, read 0, writes
-                         ignored.
+0x0A           GAIN      [7:0] gain, unsigned 4.4. [11:8] bound B   RW      0x0000
+                         by revision (table below).
 0x0B           WIDTH     [11:0] line width, from                    RW      0x0750 (1,872)
                          ``cfg_wdata[11:0]``. A value below 64
                          stores 64, above 2,048 stores 2,048.
 0x0C           CONTROL   writing 1 to bit 0 issues an update        W       reads 0
 0x0D           STATUS    [0] busy, an update is in progress.        R       see below
                          [1] configured, the pixel side has
-                         loaded since its last reset. [2]
-                         reserved for the ECO 2 flag, reads 0.
+                         loaded since its last reset. [2] stall
+                         flag by revision (table below).
 others                   read 0, writes ignored
 =============  ========  =========================================  ======  ==============
 
 Matrix index j is 0 for R, 1 for G and 2 for B. Bits not listed read 0, and
-writes to them and to STATUS are ignored. STATUS.configured follows the pixel
-side through a two-flop synchronizer, and ``reg_rst_n`` never changes it.
-STATUS.busy reads 0 once ``reg_rst_n`` has ended.
+writes to them are ignored. Writes to STATUS are ignored except for bit 2 in
+the ``eco2`` revision. STATUS.configured follows the pixel side through a
+two-flop synchronizer, and ``reg_rst_n`` never changes it. STATUS.busy reads 0
+once ``reg_rst_n`` has ended.
 
-In the ECO 1 revision GAIN[11:8] holds the bound B of the residual clamp
-(*Blonde-CFM specification*, section Quantizer), and its reset value 0 means no
-clamp. In the ECO 2 revision STATUS[2] is set when input stalls mid-stripe for
-longer than the lane offset of two cycles, and writing 1 to it clears it.
+The block comes in three revisions: ``base``, ``eco1`` with ECO 1, and
+``eco2`` with ECO 1 and ECO 2. Their maps differ only in two fields.
+
+==========  ======================  ======================  ======================
+Field       ``base``                ``eco1``                ``eco2``
+==========  ======================  ======================  ======================
+GAIN[11:8]  reserved, reads 0,      bound B of the          as ``eco1``
+            writes ignored          residual clamp, RW,
+                                    reset 0
+STATUS[2]   reserved, reads 0,      reserved, reads 0,      stall flag, read, and
+            writes ignored          writes ignored          write 1 to clear,
+                                                            reset 0
+==========  ======================  ======================  ======================
+
+Write reserved bits as 0, since a later revision may give them a function.
+Software for the base revision that does so gets the same subpixels from every
+revision, because B = 0 means no clamp and the stall flag does not act on the
+streams.
+
+B is written from ``cfg_wdata[11:8]``, reads back in GAIN[11:8] and takes
+effect at the next update like every other field, so a frame uses one B
+throughout. B = 0 leaves every residual free, and B = 1 to 15 clamps it to
+-4B..4B in the quantizer's units, in which one gray level is 128 (*Blonde-CFM
+specification*, section Quantizer).
 
 Updates
 -------
@@ -277,6 +297,124 @@ STATUS.busy is high from the update until the load has been acknowledged back
 to the register side. To change the configuration for a frame, write the
 registers, write 1 to CONTROL bit 0, and poll STATUS until busy is 0. A frame
 uses one configuration from its first column to its last.
+
+
+Stall flag
+----------
+
+In the ``eco2`` revision STATUS[2] shows that the fetch unit has left the block
+waiting inside a stripe for longer than the lane offset of two cycles. It has
+no effect on the streams.
+
+A stripe's window opens with the transfer of its column 0 and closes with the
+transfer of its column W - 1, W being the width that the frame uses. Each
+rising edge of ``pclk`` strictly between these two transfers is classed by the
+handshake at that edge.
+
+============  ============  ==============================================
+``in_valid``  ``in_ready``  Edge inside a window
+============  ============  ==============================================
+1             1             transfer of the next column, ends a run
+0             1             stall edge
+1             0             ends a run
+0             0             ends a run
+============  ============  ==============================================
+
+A run is a sequence of stall edges at consecutive rising edges of ``pclk``. The
+third edge of a run sets the flag, and a run sends one set however long it
+lasts. A gap of N cycles between the transfers of two columns, with
+``in_ready`` high throughout, is a run of N stall edges, so a gap of two cycles
+leaves the flag alone and a gap of three sets it. Inside a window ``in_ready``
+is low only while the output holds the pipeline (section When in_ready is
+high), and such an edge ends a run because the block is not waiting for the
+fetch unit then.
+
+Edges outside every window never count. They are the edges between frames,
+including those at which beats are discarded, the padding, bubbles and waiting
+for the next stripe's column 0 (even with ``in_ready`` high), and the flush
+stripe and final drain. A run therefore never spans a stripe or frame boundary.
+The first stripe of a frame and the stripe marked by ``in_last`` count like
+every other stripe.
+
+================================================  =============================
+Event at a rising edge of ``reg_clk``             Flag after the edge
+================================================  =============================
+a run's set arrives                               1
+write to STATUS with ``cfg_wdata[2]`` = 1         0
+write to STATUS with ``cfg_wdata[2]`` = 0         unchanged
+a set arrives and a write with bit 2 = 1 clears   1, the set wins
+neither                                           unchanged
+================================================  =============================
+
+A read of STATUS returns the flag as it was before its access edge. A clear
+removes every set that arrived before its access edge and none that arrives at
+that edge or later. Every run's set arrives after the run's third stall edge,
+so a clear never hides a stall whose set has not yet arrived, and runs whose
+sets arrive between two clears read as one 1. Write 1 to STATUS[2] only after a
+read has returned it as 1. A set that arrives between that read and the clear
+then joins the stall already read. A clear written after a read of 0 can
+remove a set that arrived after that read, and its stall is never seen.
+
+A set crosses to ``reg_clk`` by a four-phase handshake, a request to the
+register side and an acknowledge back, each through a two-flop synchronizer. A
+set is crossing from its request's rise until the acknowledge has fallen back
+on the pixel side. In ``pclk`` edges, that is every edge after the one that
+sends the set, up to and including the edge at which the pixel side's
+synchronized acknowledge falls. The pixel side sends a run's set at the first
+``pclk`` edge after the run's third stall edge at which no set is crossing. A
+run whose third stall edge is the edge that sends another set therefore waits
+for that whole handshake, and a run whose third stall edge comes one edge
+earlier shares the set.
+
+A set arrives at the third rising edge of ``reg_clk`` after it is sent, or at
+the fourth when the crossing's wire (at most one ``pclk`` period) carries the
+request past the first edge or the first edge comes too close to resolve it. A
+read performed at any later edge returns bit 2 as 1 until a clear. The next
+set can be sent at most 264.4 ns after the one before it. The bounds below
+count the wire and every extra edge in full, and they are derived in
+*Blonde-CFM specification*, section ECO 2, stall flag.
+
+============================================  ==============================
+Run                                           Set arrives after the run's
+                                              third stall edge
+============================================  ==============================
+no set crossing at its third stall edge       48.7 ns to 97.4 ns
+waiting for a set that is crossing            at most 353.1 ns
+============================================  ==============================
+
+In RTL simulation there is no metastability and no wire, and every count is
+exact. A change at an edge of one clock is first seen at the first rising edge
+of the other clock strictly after it. An edge of the other clock in the same
+time step samples the value from before the change and is not counted. A set
+then arrives at exactly the third ``reg_clk`` edge counted this way, and the
+other steps of the handshake are exact in the same way (*Blonde-CFM
+specification*, section ECO 2, stall flag).
+
+===============  ==============================================================
+Reset            Stall flag
+===============  ==============================================================
+``pclk_rst_n``   The run in progress and any stall not yet sent are dropped
+                 with the stream. A set already sent arrives if it had been
+                 sent 60 ns or more before the reset fell, and otherwise it may
+                 or may not arrive. The flag keeps its value apart from that.
+                 Counting starts again in the first window after the reset.
+``reg_rst_n``    The flag reads 0. A set that has been sent and has not yet
+                 arrived when the reset falls arrives at the first edge out of
+                 reset, which is the edge of the first possible access (the
+                 third rising edge of ``reg_clk`` after ``reg_rst_n`` rises, or
+                 the fourth). That access reads bit 2 as 0, and later reads
+                 return 1. A set sent during the reset arrives at that edge or
+                 with the latency above, whichever is later. A set that arrived
+                 less than four ``pclk`` cycles (34.8 ns) before the reset fell
+                 may arrive again in the same way, and an older one does not.
+both             If ``pclk_rst_n`` falls at least 30 ns before ``reg_rst_n``
+                 rises, the flag reads 0 until the next run's set arrives. If it
+                 falls later, a set that has been sent and has not yet arrived
+                 may arrive at the first edge out of reset, as in the
+                 ``reg_rst_n`` row. In RTL simulation the flag reads 0 until the
+                 next run's set whenever ``pclk_rst_n`` falls before
+                 ``reg_rst_n`` rises.
+===============  ==============================================================
 
 
 Where requests meet
@@ -307,10 +445,18 @@ read and write of one memory bank           Never in one cycle, by construction
 output stall at a stripe's end              The FIFO takes beats while credit
                                             lasts, then the pipeline holds. The
                                             beats and their order are the same.
-write that changes nothing                  A write to STATUS, to a reserved
+write that changes nothing                  A write to STATUS (in ``eco2`` one
+                                            with bit 2 low), to a reserved
                                             field or unmapped address, or to
                                             CONTROL with bit 0 low is
                                             acknowledged and has no effect.
+stall flag set and cleared at one edge      The set wins and bit 2 reads 1.
+(``eco2``)
+STATUS read at the edge at which the stall  Bit 2 reads 0, and a later read
+flag is set (``eco2``)                      returns 1 unless a clear comes
+                                            between.
+run of stalls while an earlier set is       Its set follows when that handshake
+crossing (``eco2``)                         ends. Nothing is lost.
 ==========================================  ===================================
 
 
@@ -342,6 +488,9 @@ Reset            Effect in its own domain         What the other side sees
 both             both of the above                The pixel side is not
                                                   configured and needs an update.
 ===============  ===============================  ===============================
+
+Section Stall flag gives each reset's effect on STATUS[2] in the ``eco2``
+revision.
 
 A beat offered on either stream when ``pclk_rst_n`` falls is not transferred.
 A register access whose acknowledge was not seen at a rising edge of

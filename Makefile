@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth synth-units synth-timing floorplan scan pdn place groute timing cts route final gds final-timing test test-model test-bench test-floorplan test-early signoff clean FORCE
+.PHONY: all synth synth-units synth-timing floorplan scan pdn place groute timing cts route closure final gds final-timing test test-model test-bench test-floorplan test-early signoff clean FORCE
 FORCE:
 
 all: place
@@ -46,7 +46,8 @@ $(STAMPS)/timing: $(FLOW_BUILD)/3_place.odb flow/report_timing.tcl $(SDC) FORCE 
 $(STAMPS)/tree: $(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/cts.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/cts: $(FLOW_BUILD)/5_0_tree.odb flow/corners.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl flow/report_timing.tcl flow/route_eco.tcl $(SDC) FORCE ; $(stamp)
-$(STAMPS)/final: $(FLOW_BUILD)/6_route.odb flow/finish.tcl FORCE ; $(stamp)
+$(STAMPS)/closure: $(FLOW_BUILD)/6_route.odb flow/corners.tcl flow/extract_corners.tcl flow/closure.tcl $(SDC) FORCE ; $(stamp)
+$(STAMPS)/final: $(FLOW_BUILD)/6_closed.odb flow/finish.tcl FORCE ; $(stamp)
 $(STAMPS)/gds: $(FLOW_BUILD)/6_final.def flow/gds.py FORCE ; $(stamp)
 $(STAMPS)/final-timing: $(FLOW_BUILD)/6_final.odb flow/report_timing.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl flow/pin_order.csv $(SDC) FORCE ; $(stamp)
@@ -119,6 +120,7 @@ $(FLOW_BUILD)/4_groute.odb: $(STAMPS)/groute
 # hold is repaired in scan shift in a session of its own.
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
+closure: $(FLOW_BUILD)/6_closed.odb
 final: $(FLOW_BUILD)/6_final.gds
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -147,6 +149,19 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/route
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_3_eco_timing.log flow/report_timing.tcl
 	ECO_IN=$(FLOW_BUILD)/6_3_eco.odb ECO_SPEF=$(FLOW_BUILD)/reports/6_3_eco/nominal.spef ECO_OUT=$(FLOW_BUILD)/6_route.odb \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_route_eco.log flow/route_eco.tcl
+
+# The last violations are repaired on the routed database, on wires extracted
+# for each corner as sign-off extracts them, first in the functional mode and
+# then in scan shift, and only the nets that changed are routed again.
+$(FLOW_BUILD)/6_closed.odb: $(STAMPS)/closure
+	EXTRACT_ODB=$(FLOW_BUILD)/6_route.odb EXTRACT_DIR=$(FLOW_BUILD)/reports/6_7_extract \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_7_extract.log flow/extract_corners.tcl
+	CLOSURE_IN=$(FLOW_BUILD)/6_route.odb CLOSURE_OUT=$(FLOW_BUILD)/6_7_func.odb CLOSURE_MODE=func \
+	  CLOSURE_SPEF_DIR=$(FLOW_BUILD)/reports/6_7_extract $(OPENROAD) -log $(FLOW_BUILD)/logs/6_7_func.log flow/closure.tcl
+	EXTRACT_ODB=$(FLOW_BUILD)/6_7_func.odb EXTRACT_DIR=$(FLOW_BUILD)/reports/6_8_extract \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_8_extract.log flow/extract_corners.tcl
+	CLOSURE_IN=$(FLOW_BUILD)/6_7_func.odb CLOSURE_OUT=$@ CLOSURE_MODE=shift \
+	  CLOSURE_SPEF_DIR=$(FLOW_BUILD)/reports/6_8_extract $(OPENROAD) -log $(FLOW_BUILD)/logs/6_8_shift.log flow/closure.tcl
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(STAMPS)/final
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -180,13 +195,22 @@ $(FLOW_BUILD)/reports/3_place/summary.txt: $(STAMPS)/timing
 
 # Hand-off views
 # flow/views.tcl starts a session of its own for each corner's timing model.
+# The base and the ECO revision that is handed over, eco2, each get a folder.
 VIEWS_BUILD := $(BUILD)/views
 .PHONY: views
-views: $(VIEWS_BUILD)/blonde_cfm.gds
+views: $(VIEWS_BUILD)/base/blonde_cfm.gds $(VIEWS_BUILD)/eco2/blonde_cfm.gds
 
-$(VIEWS_BUILD)/blonde_cfm.gds: $(STAMPS)/views
-	@mkdir -p $(VIEWS_BUILD)/logs
-	VIEWS_BUILD=$(VIEWS_BUILD) $(OPENROAD) -log $(VIEWS_BUILD)/logs/views.log flow/views.tcl
+$(STAMPS)/views-eco2: $(BUILD)/eco2/flow/6_final.odb $(BUILD)/eco2/flow/6_final.gds $(BUILD)/eco2/src/patched \
+  flow/views.tcl flow/pin_order.csv FORCE ; $(stamp)
+
+$(VIEWS_BUILD)/base/blonde_cfm.gds: $(STAMPS)/views
+	@mkdir -p $(VIEWS_BUILD)/base/logs
+	VIEWS_BUILD=$(VIEWS_BUILD)/base $(OPENROAD) -log $(VIEWS_BUILD)/base/logs/views.log flow/views.tcl
+
+$(VIEWS_BUILD)/eco2/blonde_cfm.gds: $(STAMPS)/views-eco2
+	@mkdir -p $(VIEWS_BUILD)/eco2/logs
+	VIEWS_BUILD=$(VIEWS_BUILD)/eco2 FLOW_BUILD=$(BUILD)/eco2/flow VIEWS_CONSTRAINTS=$(BUILD)/eco2/src/constraints \
+	  $(OPENROAD) -log $(VIEWS_BUILD)/eco2/logs/views.log flow/views.tcl
 
 # Continuous integration
 test: test-model test-bench synth-timing timing test-floorplan test-early
@@ -207,35 +231,44 @@ test-early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/blonde_cfm.toml --early $(FLOW_BUILD)/3_place.odb -j $(THREADS)
 
 # Own checks on the final layout
-CHECKS_BUILD := $(BUILD)/checks
-.PHONY: check-scan check-x check-clock check-tm2
+# REVISION picks the layout and RTL of base, eco1 or eco2.
+REVISION ?= base
+REVISION_FLOW := $(if $(filter base,$(REVISION)),$(FLOW_BUILD),$(BUILD)/$(REVISION)/flow)
+REVISION_RTL := $(if $(filter base,$(REVISION)),rtl,$(BUILD)/$(REVISION)/src/rtl)
+CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
+.PHONY: check-scan check-x check-clock check-tm2 checks
 
-check-scan: $(FLOW_BUILD)/6_final.odb
+checks: check-scan check-x check-clock check-tm2
+
+check-scan: $(REVISION_FLOW)/6_final.odb
 	python3 scripts/scan_shift.py $< --build $(CHECKS_BUILD)/scan
 
 check-x:
-	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck
+	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck $(REVISION_RTL)
 
-check-clock: $(FLOW_BUILD)/6_final.odb
+check-clock: $(REVISION_FLOW)/6_final.odb
 	openroad -python -no_splash -exit scripts/clock_tree.py $< --build $(CHECKS_BUILD)/clock --threads $(THREADS)
 
-check-tm2: $(FLOW_BUILD)/6_final.gds
+check-tm2: $(REVISION_FLOW)/6_final.gds
 	@mkdir -p $(CHECKS_BUILD)/tm2
 	$(PYTHON_EXE) scripts/tm2_spacing.py $< --report $(CHECKS_BUILD)/tm2/tm2_spacing.lyrdb
 
 # Sign-off
-# Every own check and the sign-off command run, and the target fails at the
-# end if any of them failed.
-signoff: final final-timing views
+# The base and both ECO revisions are built, and each revision's own checks
+# and sign-off run. The target fails at the end if any of them failed.
+signoff: final final-timing eco1 eco2 views
 	status=0; \
-	for check in check-scan check-x check-clock check-tm2 test-floorplan; do \
-	  $(MAKE) $$check || status=1; \
+	$(MAKE) test-floorplan || status=1; \
+	for revision in base eco1 eco2; do \
+	  for check in check-scan check-x check-clock check-tm2; do \
+	    $(MAKE) $$check REVISION=$$revision || status=1; \
+	  done; \
+	  signoff run signoff/blonde_cfm.toml -D variant=$$revision -j $(THREADS) || status=1; \
 	done; \
-	signoff run signoff/blonde_cfm.toml -j $(THREADS) || status=1; \
 	exit $$status
 
 # ECO revisions
 include eco/eco.mk
 
 clean:
-	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(STAMPS) $(BUILD)/eco1 $(BUILD)/eco2 $(VIEWS_BUILD)
+	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(STAMPS) $(BUILD)/eco1 $(BUILD)/eco2 $(VIEWS_BUILD) $(BUILD)/checks

@@ -639,6 +639,20 @@ and the ``pclk`` flops share the other seven, about 730 each. The clock gates
 take ``scan_en`` as their test enable, so every gated flop shifts, and
 ``scan_mode`` holds every macro's ``A_MEN`` low.
 
+Closure after routing
+---------------------
+
+Routing ends with two repair rounds on wires extracted at nominal, each of
+which routes again only the nets that it changed. A closure stage then works
+on the routed database with the wires extracted for each corner as sign-off
+extracts them, the nominal capacitance times 1.12 at the slow corner and 0.88
+at the fast one. In the functional mode it repairs slew and capacitance, puts
+a buffer in front of a macro pin or behind a driver that is still over its
+limit, and repairs hold with a margin of 30 ps. In scan shift it repairs hold.
+After each mode the wires of every net whose pins moved or changed are removed,
+and the incremental global route, the detailed router and the antenna repair
+route them again. Fill comes after the closure stage.
+
 
 RTL freeze
 ==========
@@ -649,7 +663,8 @@ the clock tree's placement and repair on extracted wires. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test, and
 its commit message gives that reason. The bounding box of the L, 2,464.32 by
 1,553.58 um, joins the sign-off goals as ``die_area_um2`` at most 3,830,000, which
-the drawn layout meets (3.8293e6 um2 in run r06).
+the drawn layout meets (3.8293e6 um2 in run r06). The goal stands in the
+locked limits.
 Coverage of lines and branches is held at 90% in continuous integration.
 
 

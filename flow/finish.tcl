@@ -3,7 +3,7 @@
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set_thread_count $threads
-read_db $build/6_route.odb
+read_db $build/6_closed.odb
 
 # Fill the rows
 # Plain fill cells only, because the kit's decap cells break M1.b.

@@ -1,0 +1,149 @@
+# Closure repair on the routed database
+
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set_thread_count $threads
+set odb_in $::env(CLOSURE_IN)
+set odb_out $::env(CLOSURE_OUT)
+set spef_dir $::env(CLOSURE_SPEF_DIR)
+set mode $::env(CLOSURE_MODE)
+set report_dir $build/reports/[file rootname [file tail $odb_out]]
+file mkdir $report_dir
+
+# Read both corners, the routed database and each corner's extracted wires
+# The wires are read before the constraints, whose port budgets count from the
+# registers' mean clock arrival, so that the budgets equal sign-off's.
+source flow/corners.tcl
+read_db $odb_in
+source $platform/setRC.tcl
+read_spef -corner slow $spef_dir/slow.spef
+read_spef -corner fast $spef_dir/fast.spef
+set ::clock_tree_built 1
+read_sdc constraints/blonde_cfm_$mode.sdc
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.15
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  puts [format "closure: %s %s before, setup wns %.3f, hold wns %.3f" $mode $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+
+# Note where every cell stands before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Buffer the slew and capacitance misses that repair_design leaves
+# It reported the five hold cells over their capacitance limit in run r13 but
+# changed nothing, since a delay cell has one size and its buffering follows
+# Steiner trees over the array. A macro pin over its slew limit gets a buffer
+# just outside its halo, and a driver over its capacitance limit a buffer
+# beside it.
+proc buffer_leftovers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach {check kind} {max_slew slew max_capacitance capacitance} {
+    set report $::report_dir/leftover_$kind.rpt
+    report_check_types -$check -violators > $report
+    set channel [open $report]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $channel
+    foreach pin [lsort -unique $pins] {
+      set slash [string last / $pin]
+      set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+      set sta_pin [get_pins $inst_name/[string range $pin [expr {$slash + 1}] end]]
+      if {[llength $sta_pin] != 1} {
+        error "closure: pin $pin of the violation report was not found"
+      }
+      set inst [sta::sta_to_db_inst [$sta_pin instance]]
+      set iterm [$inst findITerm [get_property $sta_pin lib_pin_name]]
+      set net [$iterm getNet]
+      if {$kind eq "slew" && [[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+        incr count
+        lassign [$iterm getAvgXY] found x y
+        set box [$inst getBBox]
+        set outside [expr {45 * $dbu}]
+        set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $outside : [$box yMax] + $outside}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $sta_pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name closure_buffer_$count -net_name closure_net_$count
+      } elseif {$kind eq "capacitance" && [$iterm isOutputSignal]} {
+        incr count
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name closure_buffer_$count -net_name closure_net_$count
+      } else {
+        continue
+      }
+      puts "closure: buffered the $kind miss at $pin"
+    }
+  }
+  return $count
+}
+
+# Repair what the last route left
+# The wires are the ones that sign-off extracts, so the margins are small. In
+# the functional mode slew and capacitance are repaired first, hold cells
+# included, and then hold. Scan shift repairs hold only. A second
+# repair_design after the hold cells stopped with RSZ-0074 on their nets.
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_design -slew_margin 5 -cap_margin 5
+  puts "closure: [buffer_leftovers] leftover buffers"
+}
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+# Remove the wires of every net whose pins moved or changed
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "closure: $mode, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# Route the touched nets, and repair the antennas that the new wires break
+if {[dict size $touched]} {
+  set start [clock seconds]
+  detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
+  puts "closure: detailed route took [expr {[clock seconds] - $start}] s"
+  set round 0
+  while {[check_antennas -report_file $report_dir/antennas.rpt] && $round < 3} {
+    incr round
+    puts "closure: antenna repair round $round"
+    repair_antennas -iterations 5
+    detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
+  }
+  set channel [open $report_dir/drc.rpt]
+  puts "closure: [regexp -all {violation type} [read $channel]] router violations"
+  close $channel
+}
+
+write_db $odb_out

@@ -13,10 +13,12 @@ registers are specified in *Blonde-CFM interface*.
 Hand-off
 ========
 
-``make views`` writes the views from the flow's final database into
-``build/views/``. Each timing model is written in an OpenROAD session that has
-only its own corner loaded, and the parasitics are extracted from a copy of the
-database.
+Two revisions are handed over. The base revision is the frozen RTL's layout.
+The ECO revision (``eco2``) carries ECO 1 and ECO 2, applied by script to the
+routed base (section Revisions). ``make views`` writes the views of each from
+its final database into ``build/views/base/`` and ``build/views/eco2/``. Each
+timing model is written in an OpenROAD session that has only its own corner
+loaded, and the parasitics are extracted from a copy of the database.
 
 ================  ==================================  ====================  ==========================================
 View              File                                Corner                How it is made
@@ -61,6 +63,35 @@ antenna check can't see the nets that cross the block's edge. Before global
 routing, put an ``sg13g2_antennanp`` beside the driver of each block input and
 beside each gate that a block output drives.
 
+
+Revisions
+=========
+
+The ECO revision keeps the base's outline, pins, pin order, supply straps and
+feed points, and its clock tree, to which only the new flops are added on
+leaves that had a spare place. What you must take from the revision you
+integrate is listed below.
+
+==========================  ==========================  ==========================================
+Item                        Base                        ECO revision (``eco2``)
+==========================  ==========================  ==========================================
+GAIN[11:8]                  reserved, reads 0           bound B of the residual clamp, reset 0
+STATUS[2]                   reserved, reads 0           stall flag, write 1 to clear
+Register map otherwise      as in *Blonde-CFM           unchanged
+                            interface*
+Timing models, netlist,     ``build/views/base/``       ``build/views/eco2/``; the models differ
+parasitics                                              in the arcs of the register port and the
+                                                        fetch stream
+Constraints                 ``blonde_cfm_*.sdc``        the same, with two added synchronizer
+                                                        bounds of the stall flag's handshake
+Outline, pins, pin order,   as in sections Outline and  identical
+supply                      notch, Pins and Supply
+==========================  ==========================  ==========================================
+
+Software written for the base revision gets the base's image from the ECO
+revision, because B resets to 0 (no clamp) and the stall flag is a status bit
+that such software never clears. The revision ``eco1`` (ECO 1 alone) is built
+and signed off on the way to ``eco2`` but is not handed over.
 
 Outline and notch
 =================

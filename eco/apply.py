@@ -468,7 +468,8 @@ def choose(key_id, point, leaves=False):
         if source is not None and hasattr(source, "getInst") and DELAY_CELL.match(source.getInst().getMaster().getName()):
             continue
         loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
-        if leaves and not (loads and all(is_clock_pin(iterm) for iterm in loads)):
+        if leaves and not (loads and all(is_clock_pin(iterm) and not iterm.getInst().getMaster().isBlock()
+                                         for iterm in loads)):
             continue
         candidates.append((load_count(net) >= FANOUT_LIMIT, reach(net, point), load_count(net), net.getName(), net))
     if not candidates:
@@ -486,9 +487,10 @@ def join(pin, best):
 
 
 # Hang each new register on the nearest clock leaf with room
-# The base tree leaves each leaf room for one more sink within the fanout
-# limit. The register moves beside the leaf's sinks, and the new gates are
-# placed again around it.
+# A leaf drives only registers and clock gates, so the memories' own clock
+# nets are left alone. The base tree leaves each leaf room for one more sink
+# within the fanout limit. The register moves beside the leaf's sinks, and the
+# new gates are placed again around it.
 for name, flop in sorted(new_flops.items()):
     best = choose(clock_keys[name], places[flop.getName()], leaves=True)
     if best is None:

@@ -23,12 +23,12 @@ $(1)_FLOW := $$($(1)_BUILD)/flow
 
 $(1): $$($(1)_FLOW)/6_final.gds $$($(1)_FLOW)/reports/6_final/summary.txt $$($(1)_FLOW)/eco_count.json
 
-$(STAMPS)/$(1)-src: $(ECO_SOURCES) $(3) FORCE ; $$(stamp)
+$(STAMPS)/$(1)-src: $(ECO_SOURCES) $(3) eco/relocate.py FORCE ; $$(stamp)
 $(STAMPS)/$(1)-synth: $$($(1)_BUILD)/src/patched flow/synth.tcl flow/ties.tcl eco/netlist_db.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-apply: $(2)/6_final.odb $$($(1)_BUILD)/src/patched $$($(1)_BUILD)/synth/netlist.odb $(ECO_SCRIPTS) \
   flow/corners.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-repair: $$($(1)_FLOW)/6_1_eco.odb eco/extract.tcl eco/repair.tcl FORCE ; $$(stamp)
-$(STAMPS)/$(1)-final: $$($(1)_FLOW)/6_route.odb flow/finish.tcl FORCE ; $$(stamp)
+$(STAMPS)/$(1)-final: $$($(1)_FLOW)/6_closed.odb flow/finish.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-gds: $$($(1)_FLOW)/6_final.def flow/gds.py FORCE ; $$(stamp)
 $(STAMPS)/$(1)-timing: $$($(1)_FLOW)/6_final.odb eco/extract.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-count: $(2)/6_final.odb $$($(1)_FLOW)/6_final.odb eco/report.py FORCE ; $$(stamp)
@@ -40,6 +40,7 @@ $$($(1)_BUILD)/src/patched: $(STAMPS)/$(1)-src
 	rm -rf $$($(1)_BUILD)/src && mkdir -p $$($(1)_BUILD)/src
 	cp -r rtl model tb tests constraints design.json $$($(1)_BUILD)/src/
 	for patch in $(3); do patch -p1 --no-backup-if-mismatch -d $$($(1)_BUILD)/src < $$$$patch || exit 1; done
+	python3 eco/relocate.py $$($(1)_BUILD)/src
 	sha256sum $$($(1)_BUILD)/src/rtl/*.sv $$($(1)_BUILD)/src/constraints/*.sdc > $$@
 
 # Synthesize the patched RTL as the base
@@ -58,7 +59,8 @@ $$($(1)_FLOW)/6_1_eco.odb: $(STAMPS)/$(1)-apply
 	  2>&1 | tee $$($(1)_FLOW)/logs/6_1_eco.log
 
 # Repair on wires extracted for each corner, in a session of its own
-$$($(1)_FLOW)/6_route.odb: $(STAMPS)/$(1)-repair
+# The result takes the name that the flow's finish stage reads.
+$$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-repair
 	ECO_CONSTRAINTS=$$($(1)_BUILD)/src/constraints ECO_ODB=$$($(1)_FLOW)/6_1_eco.odb \
 	  ECO_REPORTS=$$($(1)_FLOW)/reports/6_2_extract \
 	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_2_extract.log eco/extract.tcl

@@ -1,4 +1,39 @@
 ECO 2: stall flag in STATUS[2]
+
+diff -ruN a/constraints/blonde_cfm_func.sdc b/constraints/blonde_cfm_func.sdc
+--- a/constraints/blonde_cfm_func.sdc
++++ b/constraints/blonde_cfm_func.sdc
+@@ -100,3 +100,13 @@
+ set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_xfer.configured_reg] -to $configured_sync
+ # Drop the hold check into the configured flag's synchronizer, whose first stage may go metastable by design.
+ set_false_path -hold -from [get_cells u_xfer.configured_reg] -to $configured_sync
++
++# Stall flag handshake
++set stall_request_sync [get_pins u_stall.u_request_sync.stage1_reg/D]
++set stall_acknowledge_sync [get_pins u_stall.u_acknowledge_sync.stage1_reg/D]
++# Bound the stall request into its register-side synchronizer and the acknowledge into its pixel-side synchronizer by one pixel clock period, to keep the handshake's turnaround.
++set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.request_reg] -to $stall_request_sync
++set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
++# Drop the hold checks into both synchronizers, whose first stages may go metastable by design.
++set_false_path -hold -from [get_cells u_stall.request_reg] -to $stall_request_sync
++set_false_path -hold -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
+diff -ruN a/constraints/blonde_cfm_shift.sdc b/constraints/blonde_cfm_shift.sdc
+--- a/constraints/blonde_cfm_shift.sdc
++++ b/constraints/blonde_cfm_shift.sdc
+@@ -73,3 +73,13 @@
+ set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_xfer.configured_reg] -to $configured_sync
+ # Drop the hold check into the configured flag's synchronizer, whose first stage may go metastable by design.
+ set_false_path -hold -from [get_cells u_xfer.configured_reg] -to $configured_sync
++
++# Stall flag handshake
++set stall_request_sync [get_pins u_stall.u_request_sync.stage1_reg/D]
++set stall_acknowledge_sync [get_pins u_stall.u_acknowledge_sync.stage1_reg/D]
++# Bound the stall request into its register-side synchronizer and the acknowledge into its pixel-side synchronizer by one pixel clock period, to keep the handshake's turnaround.
++set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.request_reg] -to $stall_request_sync
++set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
++# Drop the hold checks into both synchronizers, whose first stages may go metastable by design.
++set_false_path -hold -from [get_cells u_stall.request_reg] -to $stall_request_sync
++set_false_path -hold -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
 diff -ruN a/rtl/blonde_cfm.sv b/rtl/blonde_cfm.sv
 --- a/rtl/blonde_cfm.sv
 +++ b/rtl/blonde_cfm.sv
@@ -229,38 +264,6 @@ diff -ruN a/rtl/cfm_stall_flag.sv b/rtl/cfm_stall_flag.sv
 +  );
 +
 +endmodule
---- a/constraints/blonde_cfm_func.sdc
-+++ b/constraints/blonde_cfm_func.sdc
-@@ -100,3 +100,13 @@
- set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_xfer.configured_reg] -to $configured_sync
- # Drop the hold check into the configured flag's synchronizer, whose first stage may go metastable by design.
- set_false_path -hold -from [get_cells u_xfer.configured_reg] -to $configured_sync
-+
-+# Stall flag handshake
-+set stall_request_sync [get_pins u_stall.u_request_sync.stage1_reg/D]
-+set stall_acknowledge_sync [get_pins u_stall.u_acknowledge_sync.stage1_reg/D]
-+# Bound the stall request into its register-side synchronizer and the acknowledge into its pixel-side synchronizer by one pixel clock period, to keep the handshake's turnaround.
-+set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.request_reg] -to $stall_request_sync
-+set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
-+# Drop the hold checks into both synchronizers, whose first stages may go metastable by design.
-+set_false_path -hold -from [get_cells u_stall.request_reg] -to $stall_request_sync
-+set_false_path -hold -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
---- a/constraints/blonde_cfm_shift.sdc
-+++ b/constraints/blonde_cfm_shift.sdc
-@@ -73,3 +73,13 @@
- set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_xfer.configured_reg] -to $configured_sync
- # Drop the hold check into the configured flag's synchronizer, whose first stage may go metastable by design.
- set_false_path -hold -from [get_cells u_xfer.configured_reg] -to $configured_sync
-+
-+# Stall flag handshake
-+set stall_request_sync [get_pins u_stall.u_request_sync.stage1_reg/D]
-+set stall_acknowledge_sync [get_pins u_stall.u_acknowledge_sync.stage1_reg/D]
-+# Bound the stall request into its register-side synchronizer and the acknowledge into its pixel-side synchronizer by one pixel clock period, to keep the handshake's turnaround.
-+set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.request_reg] -to $stall_request_sync
-+set_max_delay -ignore_clock_latency 8.695 -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
-+# Drop the hold checks into both synchronizers, whose first stages may go metastable by design.
-+set_false_path -hold -from [get_cells u_stall.request_reg] -to $stall_request_sync
-+set_false_path -hold -from [get_cells u_stall.acknowledge_reg] -to $stall_acknowledge_sync
 diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
 --- a/tb/blonde_cfm_tb.sv
 +++ b/tb/blonde_cfm_tb.sv
@@ -272,7 +275,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
    localparam int OUT_HIGH = 0;
    localparam int OUT_RANDOM = 1;
  
-@@ -771,7 +772,7 @@
+@@ -774,7 +775,7 @@
  
    task automatic read_status(output logic [15:0] status);
      reg_read(ADDR_STATUS, status);
@@ -281,7 +284,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
        fail($sformatf("STATUS %h has reserved bits set", status));
    endtask
  
-@@ -813,6 +814,8 @@
+@@ -816,6 +817,8 @@
    int gap_mode = GAP_NONE;
    int valid_percent = 100;
    int stripe_gaps [$];
@@ -290,7 +293,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
    logic [PIXEL_BITS-1:0] data_flip = '0;
    int beats_taken = 0;
  
-@@ -828,12 +831,23 @@
+@@ -831,12 +834,23 @@
      end
      if (gap_mode == GAP_STRIPES && next_beat % width == 0 && stripe_gaps.size() > 0)
        return stripe_gaps.pop_front();
@@ -314,7 +317,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
      in_data = word[PIXEL_BITS-1:0] ^ data_flip;
      in_first = word[FLAG_BIT];
      in_frame = word[FLAG_BIT + 1];
-@@ -861,6 +875,9 @@
+@@ -864,6 +878,9 @@
      previous_handshake = 0;
      steady = 1'b0;
      complete = 1'b0;
@@ -324,7 +327,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
      while (beat < last) begin
        @(negedge pclk);
        if (!pclk_rst_n) begin
-@@ -929,6 +946,143 @@
+@@ -932,6 +949,143 @@
      complete = 1'b1;
    endtask
  
@@ -468,7 +471,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
    // Stream one checked frame
    task automatic stream_frame(input int case_frame, input bit timed, input bit keep_valid, output bit complete);
      int record;
-@@ -1471,6 +1625,8 @@
+@@ -1474,6 +1628,8 @@
        in_first = chance(10);
        in_frame = chance(40);
        in_last = chance(30);
@@ -477,7 +480,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
      end
      in_valid = 1'b0;
    endtask
-@@ -1499,6 +1655,7 @@
+@@ -1502,6 +1658,7 @@
        monitor_ignore = 1'b1;
        out_mode = OUT_RANDOM;
        out_percent = random_range(30, 90);
@@ -485,7 +488,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
        $display("%0.3f ns: both_resets: round %0d, random traffic", now_ns(), round);
        fork
          random_input_traffic();
-@@ -1506,6 +1663,7 @@
+@@ -1509,6 +1666,7 @@
          begin
            #(random_range(1000, 4000) * 1ns);
            pulse_resets(1'b1, 1'b1);
@@ -493,7 +496,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
            out_mode = OUT_HIGH;
  
            // Read STATUS in the first cycle after release while beats are still offered
-@@ -1713,6 +1871,484 @@
+@@ -1716,6 +1874,484 @@
          repeat (random_range(1, 30)) @(negedge pclk);
        end
      check_fixed_latency("gaps");
@@ -978,7 +981,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
    endtask
  
    // Main sequence
-@@ -1723,13 +2359,25 @@
+@@ -1727,13 +2363,25 @@
      $display("blonde_cfm_tb: test %s, seed %0d, pclk period %0.3f ns", test_name, seed, pclk_period);
      case (test_name)
        "workload": test_workload();

@@ -3,6 +3,7 @@
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set views [expr {[info exists ::env(VIEWS_BUILD)] ? $::env(VIEWS_BUILD) : "build/views"}]
 set input [expr {[info exists ::env(VIEWS_INPUT)] ? $::env(VIEWS_INPUT) : "$build/6_final.odb"}]
+set constraints_dir [expr {[info exists ::env(VIEWS_CONSTRAINTS)] ? $::env(VIEWS_CONSTRAINTS) : "constraints"}]
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set_thread_count $threads
 set work $views/work
@@ -81,13 +82,13 @@ set die [$block getDieArea]
 puts "views: reading $input"
 
 # Copy the constraints as delivered
-file copy -force constraints/blonde_cfm_func.sdc $views/blonde_cfm_func.sdc
-file copy -force constraints/blonde_cfm_shift.sdc $views/blonde_cfm_shift.sdc
+file copy -force $constraints_dir/blonde_cfm_func.sdc $views/blonde_cfm_func.sdc
+file copy -force $constraints_dir/blonde_cfm_shift.sdc $views/blonde_cfm_shift.sdc
 
 # Write the models' copy of the functional constraints
 # write_timing_model counts a clock port's driving cell into every arc, and the
 # chip times its own clock driver, so the copy drives every input but the clocks.
-set channel [open constraints/blonde_cfm_func.sdc]
+set channel [open $constraints_dir/blonde_cfm_func.sdc]
 set constraints [read $channel]
 close $channel
 set changed [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $constraints {\1[all_inputs -no_clocks]} constraints]
@@ -95,7 +96,7 @@ if {$changed != 1} {
   error "views: expected one set_driving_cell on \[all_inputs\] in the functional SDC, found $changed"
 }
 set channel [open $work/blonde_cfm_views.sdc w]
-puts $channel "# Written by flow/views.tcl from constraints/blonde_cfm_func.sdc, with no driving cell on the clocks"
+puts $channel "# Written by flow/views.tcl from $constraints_dir/blonde_cfm_func.sdc, with no driving cell on the clocks"
 puts -nonewline $channel $constraints
 close $channel
 

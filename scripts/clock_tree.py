@@ -19,6 +19,8 @@ CORNERS = {
 MEMORIES = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist")
 FANOUT_LIMIT = 8
 LEAF_FLOP_RESERVE = 7
+# pclk skew over flops at the slow corner, held to the 1.18 ns that run r13 reached
+PCLK_SKEW_LIMIT = 1.2
 KINDS = ("flop", "gate", "memory")
 
 parser = argparse.ArgumentParser()
@@ -28,6 +30,7 @@ parser.add_argument("--build", default="build/checks/clock")
 parser.add_argument("--spef-dir", help="read CORNER.spef from here instead of extracting")
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--corner", choices=sorted(CORNERS), help="measure one corner in this session")
+parser.add_argument("--skew-limit", type=float, default=PCLK_SKEW_LIMIT, help="pclk skew over flops at slow, ns")
 arguments = parser.parse_args()
 build = Path(arguments.build)
 
@@ -227,6 +230,16 @@ for corner, result in measured.items():
             f"{count} sinks, skew {max(everything) - min(everything):.3f} ns over all and "
             f"{max(flops) - min(flops):.3f} ns over flops")
         report(f"{corner} {clock} measured", not problems, detail)
+
+# Hold pclk's skew over flops at the slow corner
+if "slow" in measured and "pclk" in measured["slow"]["clocks"]:
+    flops = measured["slow"]["clocks"]["pclk"]["arrivals"]["flop"]
+    if flops:
+        skew = max(flops) - min(flops)
+        report("slow pclk skew", skew <= arguments.skew_limit,
+               f"{skew:.3f} ns over {len(flops)} flops (at most {arguments.skew_limit:.3f} ns)")
+else:
+    report("slow pclk skew", False, "no slow-corner measurement of pclk")
 
 # Check the fanout of every clock net and the leaves' reserve
 # The nets are the same at both corners, so the first session's are judged.

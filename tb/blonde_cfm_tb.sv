@@ -191,6 +191,9 @@ module blonde_cfm_tb;
     return (width + 3) / 4 * 4;
   endfunction
 
+  // Folder of the cases, which a revision's copy of the sources moves
+  string case_folder = "tests/cases/";
+
   // Load NAME.frames.hex, NAME.in.hex and NAME.out.hex after any case already loaded
   task automatic load_case(input string name, output int first_frame);
     int frames;
@@ -198,7 +201,7 @@ module blonde_cfm_tb;
     first_frame = case_frames;
     for (int index = 0; index <= 16 * MAX_CASE_FRAMES; index++)
       frame_table[index] = '0;
-    path = {"tests/cases/", name};
+    path = {case_folder, name};
     $readmemh({path, ".frames.hex"}, frame_table);
     $readmemh({path, ".in.hex"}, beat_memory, beats_loaded);
     $readmemh({path, ".out.hex"}, level_memory, levels_loaded);
@@ -1664,6 +1667,7 @@ module blonde_cfm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
     seed_random(seed);
     $display("blonde_cfm_tb: test %s, seed %0d, pclk period %0.3f ns", test_name, seed, pclk_period);
     case (test_name)

@@ -1,0 +1,36 @@
+# ECO 2 revision, the stall flag applied to the routed ECO 1 revision
+
+design = "build/eco2/src/design.json"
+
+[files]
+synth = "build/eco2/synth/blonde_cfm.synth.v"
+odb = "build/eco2/flow/6_final.odb"
+gds = "build/eco2/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["build/eco2/src/constraints/blonde_cfm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco2/src/constraints/blonde_cfm_shift.sdc"]
+
+# Stall flag crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stall.request_reg", "u_stall.acknowledge_reg"]
+reason = "the stall flag's request and its acknowledge are levels of a four-phase handshake, each into a two-flop synchronizer"
+
+# Layout kept from the routed ECO 1 revision
+[frozen]
+start = "build/eco1/flow/6_final.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["u_stall.*", "u_input.stripe_open_reg"]
+reason = "the stall flag's registers, its two synchronizers and the input stage's stripe window join existing clock leaves"
+
+# At most 1% of the base's 41,653 instances other than fill (run r14) added or moved
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 416

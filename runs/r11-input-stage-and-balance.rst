@@ -2,9 +2,9 @@
 r11: input stage by the pins and a padded tree
 ===============================================
 
-The flow from placement to GDS on six to eight threads, run from uncommitted
-scripts that the commit of run r12 holds with the changes named under Next,
-then a whole ``signoff run`` on a saved copy of the final layout
+The flow from placement to GDS on six to eight threads, run from scripts that
+were not committed: commit dd5544d holds them without the input-stage box and
+with the padding of r12, then a whole ``signoff run`` on a saved copy of the final layout
 (``-D layout=build/snap11``, six cores, 8 minutes).
 Against r08:
 

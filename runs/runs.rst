@@ -135,3 +135,36 @@ by one). An empty cell means that the stage was not reached.
      - 40,886
      - 789,881
      - `r10 <r10-setup-margin.rst>`_
+   * - r11
+     - none (dd5544d with the input-stage box)
+     - GDS and sign-off
+     - -1.386
+     - -8.043
+     - met / +0.030
+     - 0
+     - 0
+     - 41,144
+     - 790,284
+     - `r11 <r11-input-stage-and-balance.rst>`_
+   * - r12
+     - none (dd5544d with side subtrees)
+     - routing, stopped
+     - -0.948 (flow)
+     - 
+     - -1.003 / -0.393 (flow)
+     - 0
+     - 0
+     - 
+     - 
+     - `r12 <r12-side-subtrees.rst>`_
+   * - r13
+     - dd5544d
+     - GDS and sign-off
+     - +0.088
+     - 0.0
+     - -0.002 / -0.068
+     - 0
+     - 0
+     - 41,551
+     - 798,614
+     - `r13 <r13-padded-tree.rst>`_

@@ -211,9 +211,12 @@ Review of the specification
        the repair steps estimate. In r06, 64 pins missed their capacitance
        limit, 29 of them on the coefficient shadows.
      - high
-     - A buffer beside the driver of each such net, clock nets aside. Five
-       row B inputs and eleven hold cells are still over their limits.
-     - ``signoff/pending``, runs r06 to r08
+     - Fixed. A buffer beside the driver of each such net, clock nets aside,
+       and a buffer beside the far side's macro inputs, so that no macro
+       input net runs round the array (run r11). The closure stage buffers
+       the last hold cells and macro pins over their limits on the routed
+       database (run r14).
+     - Sign-off electrical check, runs r06 to r14
    * - L4
      - ``u_input``'s control registers are placed south of the array, away
        from the fetch pins. Their input paths are long, and their clock
@@ -221,8 +224,12 @@ Review of the specification
        ``u_input.ready_q`` in r08 against 0.5 ns allowed. An earlier clock
        cost setup on the same paths in r09.
      - medium
-     - Open. A placement constraint must keep them by the fetch pins.
-     - ``signoff/pending``, runs r08 and r09
+     - Fixed by the clock tree, not by placement. With the control
+       registers moved by the fetch pins (run r11) the port skew passed, but
+       their paths through the pipeline's advance logic missed setup by
+       1.386 ns. The padded tree brings every port register within the limit
+       with the registers placed freely (runs r13 and r14).
+     - Sign-off port-skew and setup checks, runs r08 to r14
 
 Review of the ECO revisions
 ===========================

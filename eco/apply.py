@@ -761,6 +761,9 @@ for net in block.getNets():
             and not net.isDoNotTouch():
         net.setDoNotTouch(True)
         held.append(net)
+# Read the constraints again, because exceptions on the new registers (the
+# stall flag's synchronizers in ECO 2) matched nothing before they existed.
+tcl("read_sdc $constraints/blonde_cfm_$eco_mode.sdc")
 tcl("estimate_parasitics -placement")
 tcl("repair_design -slew_margin 5 -cap_margin 5")
 tcl("repair_timing -setup -setup_margin 0.2 -skip_buffer_removal")

@@ -168,3 +168,14 @@ by one). An empty cell means that the stage was not reached.
      - 41,551
      - 798,614
      - `r13 <r13-padded-tree.rst>`_
+   * - r14
+     - 579c3ce
+     - closure stage, GDS and sign-off
+     - +0.088
+     - 0.0
+     - +0.130 / +0.035
+     - 0
+     - 0
+     - 41,641
+     - 800,127
+     - `r14 <r14-closure-stage.rst>`_

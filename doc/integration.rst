@@ -225,11 +225,10 @@ the netlist and parasitics with ``blonde_cfm_shift.sdc``.
 Not yet delivered
 =================
 
-The base revision is not yet signed off. Its views come from the flow's final
-database, and the clock insertion delay in the models is final only with that
-sign-off. The block's IR drop has not yet been signed off with the feed points
-of section Supply. The ECO revisions (``eco1`` with
-ECO 1, ``eco2`` with ECO 1 and ECO 2) are planned and will be handed over in
-the same form, with the same outline, pins and supply. Any figure of yours
-that rests on the timing models or the abstract, rather than on flat timing
-with the netlist and parasitics, is an estimate.
+The base revision is signed off (run r14), and its views in
+``build/views/base/`` come from that layout. The ECO revision is not yet
+delivered: ECO 1 is applied and its layout misses two small sign-off items,
+and the ECO 2 stage has not yet produced a layout, so ``build/views/eco2/``
+does not exist yet. Any figure of yours that rests on the timing models or the
+abstract, rather than on flat timing with the netlist and parasitics, is an
+estimate.

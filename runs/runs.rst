@@ -179,3 +179,14 @@ by one). An empty cell means that the stage was not reached.
      - 41,641
      - 800,127
      - `r14 <r14-closure-stage.rst>`_
+   * - r15
+     - 98e5ef1
+     - ECO 1 to GDS and sign-off; ECO 2 stopped
+     - +0.025 (ECO report)
+     - 0.0
+     - +0.134 / -0.018
+     - 0
+     - 0
+     - 41,933
+     - 
+     - `r15 <r15-eco1.rst>`_

@@ -1,6 +1,6 @@
-===================================
+======================================
 r13: the padded tree, input stage free
-===================================
+======================================
 
 Commit dd5544d, from r11's synthesis and floorplan: placement, the clock tree,
 its padding and repair, routing and GDS on eight threads in 70 minutes, then a

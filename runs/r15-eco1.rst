@@ -26,14 +26,14 @@ The twelve bound registers joined existing leaves with a spare place, each
 leaf then at 8 sinks, and chains 5 and 7. Four of the transfer copy's registers
 hang on ``reg_clk`` leaves 170 to 925 um away, the nearest with a spare place.
 
-==========================================  ==================  ==================
-Figure                                      base (r14)          eco1
-==========================================  ==================  ==================
-Setup WNS, slow (ECO's extracted report)    +0.119 ns           +0.025 ns
-Hold WNS, fast (ECO's extracted report)     +0.078 ns           +0.036 ns
-Error-diffusion loop, slow                  50.5% of the period 81.2% (slack 1.635 ns)
-Cells added / removed / moved                                   309 / 29 / 0
-==========================================  ==================  ==================
+==========================================  =====================  =====================
+Figure                                      base (r14)             eco1
+==========================================  =====================  =====================
+Setup WNS, slow (ECO's extracted report)    +0.119 ns              +0.025 ns
+Hold WNS, fast (ECO's extracted report)     +0.078 ns              +0.036 ns
+Error-diffusion loop, slow                  50.5% of the period    81.2% (slack 1.635 ns)
+Cells added / removed / moved                                      309 / 29 / 0
+==========================================  =====================  =====================
 
 Sign-off of eco1 found two misses that the ECO's own report did not show:
 

@@ -42,9 +42,15 @@ Sign-off of eco1 found two misses that the ECO's own report did not show:
    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_context.g_bank[2].u_row_b.u_sram/A_DIN[13] 0.6587 ns (at most 0.5952)
    fail hold/func/fast_1p32V_m40C: -0.017954 ns (at least 0), u_xfer.gain[11]_reg/Q to g_lane[0].u_diffuse.residual[5]_reg/D; 1 of 11443 endpoints miss
 
-Equivalence against the resynthesized patched RTL, the frozen layout (clock
-tree, pins, pin order and outline, with the twelve registers excepted),
-crossings and the patched testbench passed. The clamp adds about ten logic
+The run (34 minutes on three cores) ended ``SIGNOFF OPEN blonde_cfm-eco1
+(not signed off): 28 passed; open: slack, electrical``, with both misses in the
+pending list and the figures recorded. Equivalence against the resynthesized
+patched RTL, the frozen layout (clock tree, pins, pin order and outline, with
+the twelve registers excepted), the 1% goal, crossings, the patched testbench,
+gate simulation, mutants, DRC and LVS passed. The own checks on eco1 passed
+scan shift (16), the reset simulation (10) and TopMetal2 spacing (3); the
+clock-tree check failed its leaf reserve, since the new registers filled the
+spare places that it keeps. The clamp adds about ten logic
 levels to the one-cycle loop, which still closes at the slow corner with
 1.6 ns to spare.
 

@@ -29,3 +29,19 @@ blonde_cfm-base,setup_slack_ns,0.088244
 blonde_cfm-base,synth_cells,34240
 blonde_cfm-base,timed_endpoints,23686
 blonde_cfm-base,wire_length_um,3.28497e+06
+blonde_cfm-eco1,bench_latency_cycles,14
+blonde_cfm-eco1,bench_stripe_cycles,1872
+blonde_cfm-eco1,cell_area_um2,803505
+blonde_cfm-eco1,core_area_um2,3.7425e+06
+blonde_cfm-eco1,die_area_um2,3.82926e+06
+blonde_cfm-eco1,eco_cells_added_or_moved,296
+blonde_cfm-eco1,excepted_endpoints,596
+blonde_cfm-eco1,exceptions,28
+blonde_cfm-eco1,hold_slack_ns,-0.017965
+blonde_cfm-eco1,max_delays_ns,28.695
+blonde_cfm-eco1,period_ns,8.695
+blonde_cfm-eco1,power_mw,94.918
+blonde_cfm-eco1,setup_slack_ns,0.087224
+blonde_cfm-eco1,synth_cells,34422
+blonde_cfm-eco1,timed_endpoints,23750
+blonde_cfm-eco1,wire_length_um,3.33181e+06

@@ -21,7 +21,8 @@ revision handed over (*Blonde-CFM integration notes*, section Revisions).
 The base revision is **signed off**: the whole `signoff run` of run r14 on its
 layout ends `SIGNOFF PASS blonde_cfm-base` (29 checks passed). The ECO
 revisions are **not signed off**. ECO 1 was applied by script within the 1%
-bound, and its sign-off run has two small misses that stand in
+bound, and its whole sign-off run (run r15, recorded) ends `SIGNOFF OPEN
+blonde_cfm-eco1` with 28 checks passed and two small misses that stand in
 `signoff/pending`. ECO 2 stopped in its first ECO stage (run r15), so `eco2`
 has no layout and no views yet, and release 1.0 is not made.
 
@@ -42,7 +43,7 @@ after three attempts (runs r11 to r13).
 |---|---|---|---|---|
 | Pixel clock | 115 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.088 ns (`g_lane[0].u_sharpen.detail_delay_q[3]` to `boost_q[15]`) | +0.025 ns (ECO's extracted report) | no layout |
 | Hold | 50 ps uncertainty, every corner | +0.035 ns (scan shift, `scan_in[5]`, fast); +0.043 ns functional (`in_data[77]`, fast) | -0.018 ns (`u_xfer.gain[11]` to lane 0's residual, fast), pending | no layout |
-| Register clock | 50 MHz, asynchronous | met | met | no layout |
+| Register clock | 50 MHz, asynchronous | met | met (sign-off) | no layout |
 | Scan shift | 25 MHz, second mode | met; eight chains shift (own check) | met | no layout |
 | Error-diffusion loop | at most 60% of the period at slow (base) | 50.5% after routing (flow's report) | 81.2%, slack 1.635 ns (ECO's report) | no layout |
 | Throughput | at most 1,900 cycles for a 1,872-column stripe | 1,872 (bench) | 1,872 (patched bench) | 1,872 (patched bench, RTL) |
@@ -53,14 +54,14 @@ after three attempts (runs r11 to r13).
 | Slew and capacitance | Liberty limits | met | 1 macro pin 0.659 ns against 0.595 ns, pending | no layout |
 | Outline | at most 3,830,000 um2 (locked goal) | 3.8293e6 um2 | same outline (frozen check) | no layout |
 | Size | about 32,000 cells (limit 64,000) | 34,240 after synthesis, 41,641 placed | +309, -29 cells (0.74% of 41,653) | 11 new registers; stage stopped |
-| Static IR drop | within 3% per rail (2% the block's share) | 0.17% (2.02 mV) at 94.7 mW | checked by sign-off run | no layout |
-| DRC and LVS | clean, no waiver | clean; router 0 violations | see sign-off run | no layout |
+| Static IR drop | within 3% per rail (2% the block's share) | 0.17% (2.02 mV) at 94.7 mW | passed | no layout |
+| DRC and LVS | clean, no waiver | clean; router 0 violations | clean | no layout |
 | ECO size | at most 1% added or moved | | 309 of 41,653 (0.74%) | not reached |
 
 Base figures come from run r14's sign-off run at commit 579c3ce (recorded
 with the commit of run r14, which holds `runs/signoff.csv`), eco1's from run
-r15 at commit 98e5ef1 (ECO report; sign-off run as in
-[runs/r15](runs/r15-eco1.rst)). The bench figures are the sign-off bench's.
+r15 at commit 98e5ef1 (the ECO's report where it says so, else its recorded
+sign-off run, [runs/r15](runs/r15-eco1.rst)). The bench figures are the sign-off bench's.
 
 ## Tools
 ## Tools

@@ -41,7 +41,7 @@ after three attempts (runs r11 to r13).
 
 | Target | Requirement | base (r14) | eco1 | eco2 |
 |---|---|---|---|---|
-| Pixel clock | 115 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.088 ns (`g_lane[0].u_sharpen.detail_delay_q[3]` to `boost_q[15]`) | +0.025 ns (ECO's extracted report) | no layout |
+| Pixel clock | 115 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.088 ns (`g_lane[0].u_sharpen.detail_delay_q[3]` to `boost_q[15]`) | +0.087 ns (sign-off; +0.025 ns in the ECO's own report) | no layout |
 | Hold | 50 ps uncertainty, every corner | +0.035 ns (scan shift, `scan_in[5]`, fast); +0.043 ns functional (`in_data[77]`, fast) | -0.018 ns (`u_xfer.gain[11]` to lane 0's residual, fast), pending | no layout |
 | Register clock | 50 MHz, asynchronous | met | met (sign-off) | no layout |
 | Scan shift | 25 MHz, second mode | met; eight chains shift (own check) | met | no layout |
@@ -49,14 +49,14 @@ after three attempts (runs r11 to r13).
 | Throughput | at most 1,900 cycles for a 1,872-column stripe | 1,872 (bench) | 1,872 (patched bench) | 1,872 (patched bench, RTL) |
 | Latency | at most 16 cycles to lane 0 | 14 (bench) | 14 | 14 (RTL) |
 | Port budgets and skew | 4.3 / 3.1 / 9 ns, port-register skew at most 0.5 ns | met | met | no layout |
-| Clock slew | at most 150 ps at typical | 91 ps | met | no layout |
+| Clock slew | at most 150 ps at typical | 91 ps | 91 ps | no layout |
 | pclk skew over flops | aim 0.5 ns at slow (own check, held at 1.2 ns) | 1.175 ns, pending against the aim | 1.171 ns | no layout |
 | Slew and capacitance | Liberty limits | met | 1 macro pin 0.659 ns against 0.595 ns, pending | no layout |
 | Outline | at most 3,830,000 um2 (locked goal) | 3.8293e6 um2 | same outline (frozen check) | no layout |
 | Size | about 32,000 cells (limit 64,000) | 34,240 after synthesis, 41,641 placed | +309, -29 cells (0.74% of 41,653) | 11 new registers; stage stopped |
-| Static IR drop | within 3% per rail (2% the block's share) | 0.17% (2.02 mV) at 94.7 mW | passed | no layout |
+| Static IR drop | within 3% per rail (2% the block's share) | 0.17% (2.02 mV) at 94.7 mW | 0.17% (2.04 mV) at 94.9 mW | no layout |
 | DRC and LVS | clean, no waiver | clean; router 0 violations | clean | no layout |
-| ECO size | at most 1% added or moved | | 309 of 41,653 (0.74%) | not reached |
+| ECO size | at most 1% added or moved | | 309 of 41,653 (0.74%, ECO report); 296 added, 0 moved by sign-off's count, which leaves out diodes | not reached |
 
 Base figures come from run r14's sign-off run at commit 579c3ce (recorded
 with the commit of run r14, which holds `runs/signoff.csv`), eco1's from run

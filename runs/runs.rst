@@ -182,11 +182,11 @@ by one). An empty cell means that the stage was not reached.
    * - r15
      - 98e5ef1
      - ECO 1 to GDS and sign-off; ECO 2 stopped
-     - +0.025 (ECO report)
+     - +0.087
      - 0.0
      - +0.134 / -0.018
      - 0
      - 0
-     - 41,933
+     - 41,921
      - 
      - `r15 <r15-eco1.rst>`_

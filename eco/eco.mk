@@ -28,6 +28,8 @@ $(STAMPS)/$(1)-synth: $$($(1)_BUILD)/src/patched flow/synth.tcl flow/ties.tcl ec
 $(STAMPS)/$(1)-apply: $(2)/6_final.odb $$($(1)_BUILD)/src/patched $$($(1)_BUILD)/synth/netlist.odb $(ECO_SCRIPTS) \
   flow/corners.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-repair: $$($(1)_FLOW)/6_1_eco.odb eco/extract.tcl eco/repair.tcl FORCE ; $$(stamp)
+$(STAMPS)/$(1)-closure: $$($(1)_FLOW)/6_2_repair.odb $$($(1)_BUILD)/src/patched flow/corners.tcl \
+  flow/extract_corners.tcl flow/closure.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-final: $$($(1)_FLOW)/6_closed.odb flow/finish.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-gds: $$($(1)_FLOW)/6_final.def flow/gds.py FORCE ; $$(stamp)
 $(STAMPS)/$(1)-timing: $$($(1)_FLOW)/6_final.odb eco/extract.tcl FORCE ; $$(stamp)
@@ -59,8 +61,7 @@ $$($(1)_FLOW)/6_1_eco.odb: $(STAMPS)/$(1)-apply
 	  2>&1 | tee $$($(1)_FLOW)/logs/6_1_eco.log
 
 # Repair on wires extracted for each corner, in a session of its own
-# The result takes the name that the flow's finish stage reads.
-$$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-repair
+$$($(1)_FLOW)/6_2_repair.odb: $(STAMPS)/$(1)-repair
 	ECO_CONSTRAINTS=$$($(1)_BUILD)/src/constraints ECO_ODB=$$($(1)_FLOW)/6_1_eco.odb \
 	  ECO_REPORTS=$$($(1)_FLOW)/reports/6_2_extract \
 	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_2_extract.log eco/extract.tcl
@@ -68,6 +69,25 @@ $$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-repair
 	  ECO_SPEF_DIR=$$($(1)_FLOW)/reports/6_2_extract ECO_SCOPE=$$($(1)_FLOW)/eco_scope.txt \
 	  ECO_REPORTS=$$($(1)_FLOW)/reports/6_3_repair \
 	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_3_repair.log eco/repair.tcl
+
+# The flow's closure stage on the repaired database
+# Slew, capacitance and hold are repaired on wires extracted for each corner as
+# sign-off extracts them, in the functional mode and then in scan shift, with
+# the patched constraints. The cells that were there before stay where they
+# stand. The result takes the name that the flow's finish stage reads.
+$$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-closure
+	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_2_repair.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract \
+	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract.log flow/extract_corners.tcl
+	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_2_repair.odb CLOSURE_OUT=$$($(1)_FLOW)/6_4_func.odb \
+	  CLOSURE_MODE=func CLOSURE_SPEF_DIR=$$($(1)_FLOW)/reports/6_4_extract \
+	  CLOSURE_CONSTRAINTS=$$($(1)_BUILD)/src/constraints CLOSURE_LOCK=1 \
+	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_func.log flow/closure.tcl
+	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_4_func.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract_shift \
+	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract_shift.log flow/extract_corners.tcl
+	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_4_func.odb CLOSURE_OUT=$$@ \
+	  CLOSURE_MODE=shift CLOSURE_SPEF_DIR=$$($(1)_FLOW)/reports/6_4_extract_shift \
+	  CLOSURE_CONSTRAINTS=$$($(1)_BUILD)/src/constraints CLOSURE_LOCK=1 \
+	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_shift.log flow/closure.tcl
 
 # Fill and write as the flow does
 $$($(1)_FLOW)/6_final.odb $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.v &: $(STAMPS)/$(1)-final

@@ -7,6 +7,10 @@ set odb_in $::env(CLOSURE_IN)
 set odb_out $::env(CLOSURE_OUT)
 set spef_dir $::env(CLOSURE_SPEF_DIR)
 set mode $::env(CLOSURE_MODE)
+# An ECO revision reads its patched constraints and keeps its other cells where
+# they stand (CLOSURE_LOCK = 1), so that only the repair's own cells move.
+set constraints [expr {[info exists ::env(CLOSURE_CONSTRAINTS)] ? $::env(CLOSURE_CONSTRAINTS) : "constraints"}]
+set lock_others [expr {[info exists ::env(CLOSURE_LOCK)] && $::env(CLOSURE_LOCK)}]
 set report_dir $build/reports/[file rootname [file tail $odb_out]]
 file mkdir $report_dir
 
@@ -19,7 +23,7 @@ source $platform/setRC.tcl
 read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
 set ::clock_tree_built 1
-read_sdc constraints/blonde_cfm_$mode.sdc
+read_sdc $constraints/blonde_cfm_$mode.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.50
@@ -104,7 +108,21 @@ if {$mode eq "func"} {
   puts "closure: [buffer_leftovers] leftover buffers"
 }
 repair_timing -hold -hold_margin 0.03
+set locked {}
+if {$lock_others} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Remove the wires of every net whose pins moved or changed

@@ -785,8 +785,15 @@ clear and priority rules, the latency and each reset's outcome. This section
 gives the structure behind them.
 
 The pixel side lives in ``cfm_stall_flag`` (instance ``u_stall``) and takes
-from ``cfm_input`` a registered level that is high while a stripe's window is
-open (from the transfer of column 0 to the transfer of column W - 1). A stall
+from ``cfm_input`` a level that is high while a stripe's window is open (from
+the transfer of column 0 to the transfer of column W - 1). The level is decoded
+from the input stage's mode, padding, held-beat count, column and last-column
+registers, so that it adds no gates behind the input stage's next-state logic.
+It equals the registered decode of the next state in every reachable cycle,
+because the shadow width, from which the last column is taken, loads only while
+the stage is idle with ``in_ready`` low, at least two cycles before a frame can
+start. The registered form, copied into the routed database in run r15, had a
+setup slack of -2.07 ns at its D pin on placement estimates. A stall
 edge is that level and ``in_ready`` high with ``in_valid`` low, one gate from
 the port into the run counter. The run counter and pending therefore end
 fetch-stream input paths like the input stage's registers, with the 4.135 ns of

@@ -100,35 +100,18 @@ diff -ruN a/rtl/cfm_input.sv b/rtl/cfm_input.sv
  );
  
    localparam logic [2:0] MODE_IDLE = 3'd0;
-@@ -65,6 +66,7 @@
-   logic [1:0] column_color_next;
-   logic ready_q;
-   logic ready_next;
-+  logic open_next;
-   logic [10:0] last_column;
-   logic [10:0] end_column;
-   logic [30*LANES-1:0] head_data;
-@@ -224,6 +226,24 @@
+@@ -224,6 +225,15 @@
      end
    end
  
 +  // Mark a stripe's window, from the transfer of its column 0 to that of column W - 1
 +  // Columns taken are the head column plus the held beats. Only up to one held beat is
 +  // counted, which is exact whenever in_ready is high, because two held beats keep it low.
-+  always_comb begin
-+    open_next = 1'b0;
-+    if (mode_next == MODE_STRIPE && !padding_next) begin
-+      open_next = (count_next == 2'd0) ? (column_next != '0) : ~at_last_next;
-+    end
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      stripe_open <= 1'b0;
-+    end else begin
-+      stripe_open <= open_next;
-+    end
-+  end
++  // The level is decoded from the registers that hold this cycle's state, so that it
++  // adds no gates behind the next-state logic. It equals the registered decode of the
++  // next state in every reachable cycle: the shadow width, and so last_column, loads
++  // only while idle with in_ready low, two cycles or more before a frame can start.
++  assign stripe_open = column_slot & ((count == 2'd0) ? (column != '0) : ~at_last);
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin

@@ -26,8 +26,8 @@ reason = "the stall flag's request and its acknowledge are levels of a four-phas
 [frozen]
 start = "build/eco1/flow/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_stall.*", "u_input.stripe_open_reg"]
-reason = "the stall flag's registers, its two synchronizers and the input stage's stripe window join existing clock leaves"
+except = ["u_stall.*"]
+reason = "the stall flag's registers and its two synchronizers join existing clock leaves"
 
 # At most 1% of the base's 41,653 instances other than fill (run r14) added or moved
 [[goal]]

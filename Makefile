@@ -255,16 +255,26 @@ check-tm2: $(REVISION_FLOW)/6_final.gds
 
 # Sign-off
 # The base and both ECO revisions are built, and each revision's own checks
-# and sign-off run. The target fails at the end if any of them failed.
-signoff: final final-timing eco1 eco2 views
+# and sign-off run; each revision's target fails at its end if any of them
+# failed. SIGNOFF_ARGS adds options to every sign-off run (--record, --release).
+# The three revisions' targets can run side by side (make -j3 -k signoff).
+SIGNOFF_ARGS ?=
+REVISIONS := base eco1 eco2
+.PHONY: $(addprefix signoff-,$(REVISIONS))
+
+signoff: test-floorplan views $(addprefix signoff-,$(REVISIONS))
+	@echo "signoff: every revision signed off and its own checks passed"
+
+signoff-base: final final-timing
+signoff-eco1: eco1
+signoff-eco2: eco2
+
+$(addprefix signoff-,$(REVISIONS)):
 	status=0; \
-	$(MAKE) test-floorplan || status=1; \
-	for revision in base eco1 eco2; do \
-	  for check in check-scan check-x check-clock check-tm2; do \
-	    $(MAKE) $$check REVISION=$$revision || status=1; \
-	  done; \
-	  signoff run signoff/blonde_cfm.toml -D variant=$$revision -j $(THREADS) || status=1; \
+	for check in check-scan check-x check-clock check-tm2; do \
+	  $(MAKE) $$check REVISION=$(@:signoff-%=%) || status=1; \
 	done; \
+	signoff run signoff/blonde_cfm.toml -D variant=$(@:signoff-%=%) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # ECO revisions

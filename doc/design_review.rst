@@ -431,6 +431,22 @@ here are the runs of each revision's patched testbench, which the patches in
        map, whose approval is pending.
      - ``eco2`` run ``stalls``, with gaps of two and three cycles and
        this split gap.
+   * - E11
+     - The window level, registered from the decode of the input stage's
+       next state, ends a path through the whole advance logic and the
+       decode's gates. Copied into the routed database in run r15, its
+       register had a setup slack of -2.07 ns at placement, and the ECO
+       stage stopped in its repair.
+     - medium
+     - Fixed in *Blonde-CFM specification*, section ECO 2, stall flag. The
+       level is decoded from the input stage's registers, which gives the
+       same value in every reachable cycle, because the shadow width loads
+       only while the stage is idle with ``in_ready`` low. The argument is
+       written out there; no formal proof of the equality was run.
+     - The patched bench on ``eco2``, 16 of 16 runs with coverage and mutants
+       passing (``signoff run -D variant=eco2 --only
+       lock,design,bench,coverage,mutants``), and ``eco2``'s sign-off, whose
+       equivalence check proves the layout against the patched RTL.
 
 The following cases were also worked through and found sound. Two runs cannot
 both reach their third stall edge within one ``reg_clk`` period, because their

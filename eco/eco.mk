@@ -72,9 +72,12 @@ $$($(1)_FLOW)/6_2_repair.odb: $(STAMPS)/$(1)-repair
 
 # The flow's closure stage on the repaired database
 # Slew, capacitance and hold are repaired on wires extracted for each corner as
-# sign-off extracts them, in the functional mode and then in scan shift, with
-# the patched constraints. The cells that were there before stay where they
-# stand. The result takes the name that the flow's finish stage reads.
+# sign-off extracts them, in the functional mode, then in scan shift, then in
+# the functional mode once more, with the patched constraints. The last round
+# repairs what the rounds' own routing left: in eco1's first try the antenna
+# diodes of a rerouted net put a macro pin at 0.617 ns against 0.595 ns. The
+# cells that were there before stay where they stand. The result takes the
+# name that the flow's finish stage reads.
 $$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-closure
 	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_2_repair.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract \
 	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract.log flow/extract_corners.tcl
@@ -84,10 +87,16 @@ $$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-closure
 	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_func.log flow/closure.tcl
 	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_4_func.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract_shift \
 	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract_shift.log flow/extract_corners.tcl
-	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_4_func.odb CLOSURE_OUT=$$@ \
+	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_4_func.odb CLOSURE_OUT=$$($(1)_FLOW)/6_4_shift.odb \
 	  CLOSURE_MODE=shift CLOSURE_SPEF_DIR=$$($(1)_FLOW)/reports/6_4_extract_shift \
 	  CLOSURE_CONSTRAINTS=$$($(1)_BUILD)/src/constraints CLOSURE_LOCK=1 \
 	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_shift.log flow/closure.tcl
+	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_4_shift.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract_last \
+	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract_last.log flow/extract_corners.tcl
+	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_4_shift.odb CLOSURE_OUT=$$@ \
+	  CLOSURE_MODE=func CLOSURE_SPEF_DIR=$$($(1)_FLOW)/reports/6_4_extract_last \
+	  CLOSURE_CONSTRAINTS=$$($(1)_BUILD)/src/constraints CLOSURE_LOCK=1 \
+	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_func_last.log flow/closure.tcl
 
 # Fill and write as the flow does
 $$($(1)_FLOW)/6_final.odb $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.v &: $(STAMPS)/$(1)-final

@@ -29,7 +29,7 @@ $(STAMPS)/$(1)-apply: $(2)/6_final.odb $$($(1)_BUILD)/src/patched $$($(1)_BUILD)
   flow/corners.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-repair: $$($(1)_FLOW)/6_1_eco.odb eco/extract.tcl eco/repair.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-closure: $$($(1)_FLOW)/6_2_repair.odb $$($(1)_BUILD)/src/patched flow/corners.tcl \
-  flow/extract_corners.tcl flow/closure.tcl FORCE ; $$(stamp)
+  flow/extract_corners.tcl flow/closure.tcl eco/eco.mk FORCE ; $$(stamp)
 $(STAMPS)/$(1)-final: $$($(1)_FLOW)/6_closed.odb flow/finish.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-gds: $$($(1)_FLOW)/6_final.def flow/gds.py FORCE ; $$(stamp)
 $(STAMPS)/$(1)-timing: $$($(1)_FLOW)/6_final.odb eco/extract.tcl FORCE ; $$(stamp)

@@ -246,8 +246,15 @@ check-scan: $(REVISION_FLOW)/6_final.odb
 check-x:
 	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck $(REVISION_RTL)
 
+# An ECO revision's new flops may take the place that each leaf keeps for them.
+ECO_FLOPS_base :=
+ECO_FLOPS_eco1 := u_(regs|xfer)\.(copy_)?gain\[(8|9|10|11)\]_reg
+ECO_FLOPS_eco2 := $(ECO_FLOPS_eco1)|u_stall\..*
+REVISION_SDC := $(if $(filter base,$(REVISION)),constraints,$(BUILD)/$(REVISION)/src/constraints)/blonde_cfm_func.sdc
+
 check-clock: $(REVISION_FLOW)/6_final.odb
-	openroad -python -no_splash -exit scripts/clock_tree.py $< --build $(CHECKS_BUILD)/clock --threads $(THREADS)
+	openroad -python -no_splash -exit scripts/clock_tree.py $< --build $(CHECKS_BUILD)/clock --threads $(THREADS) \
+	  --sdc $(REVISION_SDC) $(if $(ECO_FLOPS_$(REVISION)),--eco-flops '$(ECO_FLOPS_$(REVISION))')
 
 check-tm2: $(REVISION_FLOW)/6_final.gds
 	@mkdir -p $(CHECKS_BUILD)/tm2

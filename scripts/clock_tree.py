@@ -4,6 +4,7 @@ import argparse
 import json
 import math
 import os
+import re
 import subprocess
 import sys
 import time
@@ -31,6 +32,8 @@ parser.add_argument("--spef-dir", help="read CORNER.spef from here instead of ex
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--corner", choices=sorted(CORNERS), help="measure one corner in this session")
 parser.add_argument("--skew-limit", type=float, default=PCLK_SKEW_LIMIT, help="pclk skew over flops at slow, ns")
+parser.add_argument("--eco-flops", help="regular expression (full match) of an ECO revision's new flops, which may "
+                    "take the place that each leaf keeps for them")
 arguments = parser.parse_args()
 build = Path(arguments.build)
 
@@ -67,7 +70,7 @@ def walk(design, port):
         seen.add(net.getName())
         name = net.getName().replace("\\", "")
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not is_diode(iterm.getInst().getMaster())]
-        flops = 0
+        flops = []
         for iterm in loads:
             inst = iterm.getInst()
             master = inst.getMaster()
@@ -79,12 +82,13 @@ def walk(design, port):
                 pending.append(driven_net(inst))
             elif design.isSequential(master) and pin == "CLK":
                 sinks.append(("flop", iterm))
-                flops += 1
+                flops.append(inst.getName().replace("\\", ""))
             elif design.isBuffer(master) or design.isInverter(master):
                 pending.append(driven_net(inst))
             else:
                 others.append(f"{inst.getName()}/{pin}".replace("\\", ""))
-        nets.append({"net": name, "driver": driver.replace("\\", ""), "sinks": len(loads), "flops": flops})
+        nets.append({"net": name, "driver": driver.replace("\\", ""), "sinks": len(loads), "flops": len(flops),
+                     "flop_names": flops})
     return sinks, nets, others
 
 
@@ -252,13 +256,20 @@ if measured:
         report(f"{clock} fanout", not over,
                f"{len(nets)} clock nets, the largest {widest['sinks']} sinks on {widest['net']}"
                + (f", {len(over)} over {FANOUT_LIMIT}, such as {over[0]['net']} with {over[0]['sinks']}" if over else ""))
+        # Each leaf keeps a place for an ECO's register: at most LEAF_FLOP_RESERVE of
+        # the base's flops, so that an ECO revision's new flops may fill it.
         leaves = [net for net in nets if net["flops"]]
-        fullest = max(leaves, key=lambda net: net["flops"]) if leaves else None
-        crowded = [net for net in leaves if net["flops"] > LEAF_FLOP_RESERVE]
+        eco = re.compile(arguments.eco_flops) if arguments.eco_flops else None
+        for net in leaves:
+            net["base_flops"] = sum(1 for flop in net["flop_names"] if not (eco and eco.fullmatch(flop)))
+        fullest = max(leaves, key=lambda net: net["base_flops"]) if leaves else None
+        crowded = [net for net in leaves if net["base_flops"] > LEAF_FLOP_RESERVE]
+        eco_count = sum(net["flops"] - net["base_flops"] for net in leaves)
         report(f"{clock} leaf reserve", not crowded,
-               f"{len(leaves)} leaves, the fullest with {fullest['flops'] if fullest else 0} flops "
+               f"{len(leaves)} leaves, the fullest with {fullest['base_flops'] if fullest else 0} of the base's flops "
                f"({fullest['driver'] if fullest else 'none'}), {len(crowded)} over the ECO reserve of "
-               f"{LEAF_FLOP_RESERVE} flops a leaf" + (f", such as {crowded[0]['driver']}" if crowded else ""))
+               f"{LEAF_FLOP_RESERVE} flops a leaf" + (f", such as {crowded[0]['driver']}" if crowded else "")
+               + (f"; {eco_count} ECO flops matched" if eco else ""))
 
 failed = len(checks) - sum(checks)
 print(f"{sum(checks)} passed, {failed} failed", flush=True)

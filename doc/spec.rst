@@ -653,6 +653,12 @@ After each mode the wires of every net whose pins moved or changed are removed,
 and the incremental global route, the detailed router and the antenna repair
 route them again. Fill comes after the closure stage.
 
+Each ECO stage ends with the same closure stage, in three rounds (functional
+mode, scan shift, functional mode again) on the ECO revision's constraints,
+with every cell that stood before a round locked in place, so that only the
+round's own cells move. The last round repairs what the rounds' own routing
+and antenna diodes left.
+
 
 RTL freeze
 ==========
@@ -694,12 +700,13 @@ repair count too. New flops join existing clock leaves and scan chains. The
 placement keeps free rows and spare leaf fanout near each lane's diffusion
 stage, near the input stage and near the register file.
 
-From this revision of the flow the input stage is kept beside the fetch pins on
-the west edge. The placement script moves the input stage's registers, and the
-logic that feeds only them, into a box that spans the fetch pins. The ECO script
-places every new flop beside the cells that it connects to and hangs it on the
-nearest clock leaf with a spare place, so a new flop on a fetch-stream path
-sits with the other port registers.
+The input stage is placed freely. A box for it beside the fetch pins (run
+r11) met the port-register skew but cost 1.39 ns of setup on the control
+registers' paths through the advance logic, so the port skew is met by the
+padded clock tree instead (runs r13 and r14). The ECO script places every new
+flop beside the cells that it connects to and hangs it on the nearest clock leaf
+with a spare place, so a new flop on a fetch-stream path sits with the other
+port registers.
 
 The base register map reserves both ECOs' bits, so neither ECO moves a field or
 maps a new address. ECO 1 widens GAIN to bits 11:0. ECO 2 adds a write decode

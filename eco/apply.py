@@ -472,6 +472,13 @@ def choose(key_id, point, leaves=False):
                                          for iterm in loads)):
             continue
         candidates.append((load_count(net) >= FANOUT_LIMIT, reach(net, point), load_count(net), net.getName(), net))
+    # A port's own net feeds only its input buffer, which sign-off requires
+    # between a port and logic, so a copy takes the buffered net (in ECO 2's
+    # first layout the STATUS write decode took cfg_addr[2] and cfg_addr[3]).
+    buffered = [candidate for candidate in candidates if not candidate[4].getBTerms()]
+    if buffered and not leaves and len(buffered) < len(candidates):
+        candidates = buffered
+        print(f"eco: {keys.describe(key_id)} taken from a net without a port on it", flush=True)
     if not candidates:
         return None
     best = min(candidates)

@@ -263,7 +263,7 @@ check-tm2: $(REVISION_FLOW)/6_final.gds
 # Sign-off
 # The base and both ECO revisions are built, and each revision's own checks
 # and sign-off run; each revision's target fails at its end if any of them
-# failed. SIGNOFF_ARGS adds options to every sign-off run (--record, --release).
+# failed. SIGNOFF_ARGS adds options to every sign-off run, such as --record.
 # The three revisions' targets can run side by side (make -j3 -k signoff).
 SIGNOFF_ARGS ?=
 REVISIONS := base eco1 eco2
@@ -283,6 +283,16 @@ $(addprefix signoff-,$(REVISIONS)):
 	done; \
 	signoff run signoff/blonde_cfm.toml -D variant=$(@:signoff-%=%) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# Release runs
+# Sign-off takes --release only in a run of its own, after the recorded run
+# whose figures it compares, so each revision's goes to a folder of its own.
+.PHONY: release $(addprefix release-,$(REVISIONS))
+release: $(addprefix release-,$(REVISIONS))
+
+$(addprefix release-,$(REVISIONS)):
+	signoff run signoff/blonde_cfm.toml -D variant=$(@:release-%=%) -j $(THREADS) --release \
+	  --out $(BUILD)/signoff/release-$(@:release-%=%)
 
 # ECO revisions
 include eco/eco.mk

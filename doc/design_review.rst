@@ -216,7 +216,7 @@ Review of the specification
        input net runs round the array (run r11). The closure stage buffers
        the last hold cells and macro pins over their limits on the routed
        database (run r14).
-     - Sign-off electrical check, runs r06 to r14
+     - Sign-off electrical check, runs r06 to r14, and r16 on all three revisions
    * - L4
      - ``u_input``'s control registers are placed south of the array, away
        from the fetch pins. Their input paths are long, and their clock
@@ -229,7 +229,7 @@ Review of the specification
        their paths through the pipeline's advance logic missed setup by
        1.386 ns. The padded tree brings every port register within the limit
        with the registers placed freely (runs r13 and r14).
-     - Sign-off port-skew and setup checks, runs r08 to r14
+     - Sign-off port-skew and setup checks, runs r08 to r14, and r16 on all three revisions
 
 Review of the ECO revisions
 ===========================

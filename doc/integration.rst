@@ -222,13 +222,15 @@ The timing models are of the functional mode only, so time shift mode flat on
 the netlist and parasitics with ``blonde_cfm_shift.sdc``.
 
 
-Not yet delivered
-=================
+Status of the views
+===================
 
-The base revision is signed off (run r14), and its views in
-``build/views/base/`` come from that layout. The ECO revision is not yet
-delivered: ECO 1 is applied and its layout misses two small sign-off items,
-and the ECO 2 stage has not yet produced a layout, so ``build/views/eco2/``
-does not exist yet. Any figure of yours that rests on the timing models or the
-abstract, rather than on flat timing with the netlist and parasitics, is an
-estimate.
+Both revisions that are handed over, ``base`` and ``eco2``, are signed off in
+release 1.0 (run r16, commit e0d4a6a). ``make views`` built
+``build/views/base/`` and ``build/views/eco2/`` in that run from the layouts
+that the same ``make signoff`` built and signed off. The views are not
+committed; a checkout of the release rebuilds them. Sign-off judged the
+layouts, not the views: no view is compared with a rebuilt one, and the timing
+models were not checked against flat timing. Any figure of yours that rests on
+the timing models or the abstract, rather than on flat timing with the netlist
+and parasitics, is an estimate.

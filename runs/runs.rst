@@ -190,3 +190,36 @@ by one). An empty cell means that the stage was not reached.
      - 41,921
      - 
      - `r15 <r15-eco1.rst>`_
+   * - r16 base
+     - e0d4a6a
+     - clean checkout: flow, closure stage, views, sign-off and release run
+     - +0.088
+     - 0.0
+     - +0.109 / +0.027
+     - 0
+     - 0
+     - 41,635
+     - 799,833
+     - `r16 <r16-release.rst>`_
+   * - r16 eco1
+     - e0d4a6a
+     - ECO 1 with closure rounds, sign-off and release run
+     - +0.082
+     - 0.0
+     - +0.118 / +0.030
+     - 0
+     - 0
+     - 41,917
+     - 803,229
+     - `r16 <r16-release.rst>`_
+   * - r16 eco2
+     - e0d4a6a
+     - ECO 2 with closure rounds, views, sign-off and release run
+     - +0.082
+     - 0.0
+     - +0.118 / +0.030
+     - 0
+     - 0
+     - 41,964
+     - 804,171
+     - `r16 <r16-release.rst>`_

@@ -8,9 +8,18 @@ levels by Floyd-Steinberg error diffusion, four subpixels per cycle. It is one
 flat block on IHP SG13G2 at 115 MHz, with twelve SRAM macros, in an L-shaped
 outline that leaves the north-east corner to the waveform engine's memory.
 
-![Routed layout without fill, run r14](runs/r14-final.png)
+![Routed layout of the base revision without fill, run r16](runs/r16-base.png)
 
 ## Status
+
+**Release 1.0 is commit e0d4a6a.** From a clean checkout at that commit,
+`make signoff` builds the base revision, both ECO revisions and the views, and
+each revision's own checks pass and its whole `signoff run` ends `SIGNOFF PASS`
+(run r16, [runs/r16](runs/r16-release.rst), recorded in
+[runs/signoff.csv](runs/signoff.csv)); `signoff run --release` passes on each
+revision at the same commit. The build folder began empty; make built every
+stage from committed files, some of them at earlier commits whose stage inputs
+equal e0d4a6a's in content, which the run record lists.
 
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
 RTL freeze). The block is built in three revisions: `base` (the frozen RTL),
@@ -18,52 +27,45 @@ RTL freeze). The block is built in three revisions: `base` (the frozen RTL),
 `eco2` (ECO 2, the stall flag, applied by script to `eco1`), which is the ECO
 revision handed over (*Blonde-CFM integration notes*, section Revisions).
 
-The base revision is **signed off**: the whole `signoff run` of run r14 on its
-layout ends `SIGNOFF PASS blonde_cfm-base` (29 checks passed). The ECO
-revisions are **not signed off**. ECO 1 was applied by script within the 1%
-bound, and its whole sign-off run (run r15, recorded) ends `SIGNOFF OPEN
-blonde_cfm-eco1` with 28 checks passed and two small misses that stand in
-`signoff/pending`. ECO 2 stopped in its first ECO stage (run r15), so `eco2`
-has no layout and no views yet, and release 1.0 is not made.
+| Revision | Sign-off (run r16, commit e0d4a6a) | Release run |
+|---|---|---|
+| base | `SIGNOFF PASS blonde_cfm-base`, 29 passed | `--release`: PASS, 30 passed |
+| eco1 | `SIGNOFF PASS blonde_cfm-eco1`, 30 passed | `--release`: PASS, 31 passed |
+| eco2 | `SIGNOFF PASS blonde_cfm-eco2`, 30 passed | `--release`: PASS, 31 passed |
 
-The figures of the base come from run r14 (layout built by the make stages at
-commit 579c3ce: placement onward from r13's synthesis and floorplan, then the
-closure stage), in its whole `signoff run` with `--record` (recorded in
-[runs/signoff.csv](runs/signoff.csv)). No layout has yet been built by
-`make signoff` from a clean checkout, which the release needs.
-The own checks ran on the r14 layout and on eco1's: scan shift (16 passed on
-each), four-state reset simulation (10 passed on each), clock tree (9 passed
-on the base; on eco1 its leaf reserve fails, because ECO 1's registers took
-the spare places that it keeps) and TopMetal2 spacing (3 passed on each). What is open
-stands in [signoff/pending](signoff/pending): the pclk skew over flops is 1.18 ns
-at the slow corner (own clock-tree check, run r13) against the aim of 0.5 ns,
-after three attempts (runs r11 to r13).
+Open: the pclk skew over flops is 1.177 ns at the slow corner (own clock-tree
+check, held at 1.2 ns) against the aim of 0.5 ns, after three attempts (runs
+r11 to r13); it stands in [signoff/pending](signoff/pending) with its cause.
+No sign-off item is open.
 
-| Target | Requirement | base (r14) | eco1 | eco2 |
+| Target | Requirement | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Pixel clock | 115 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.088 ns (`g_lane[0].u_sharpen.detail_delay_q[3]` to `boost_q[15]`) | +0.087 ns (sign-off; +0.025 ns in the ECO's own report) | no layout |
-| Hold | 50 ps uncertainty, every corner | +0.035 ns (scan shift, `scan_in[5]`, fast); +0.043 ns functional (`in_data[77]`, fast) | -0.018 ns (`u_xfer.gain[11]` to lane 0's residual, fast), pending | no layout |
-| Register clock | 50 MHz, asynchronous | met | met (sign-off) | no layout |
-| Scan shift | 25 MHz, second mode | met; eight chains shift (own check) | met | no layout |
-| Error-diffusion loop | at most 60% of the period at slow (base) | 50.5% after routing (flow's report) | 81.2%, slack 1.635 ns (ECO's report) | no layout |
-| Throughput | at most 1,900 cycles for a 1,872-column stripe | 1,872 (bench) | 1,872 (patched bench) | 1,872 (patched bench, RTL) |
-| Latency | at most 16 cycles to lane 0 | 14 (bench) | 14 | 14 (RTL) |
-| Port budgets and skew | 4.3 / 3.1 / 9 ns, port-register skew at most 0.5 ns | met | met | no layout |
-| Clock slew | at most 150 ps at typical | 91 ps | 91 ps | no layout |
-| pclk skew over flops | aim 0.5 ns at slow (own check, held at 1.2 ns) | 1.175 ns, pending against the aim | 1.171 ns | no layout |
-| Slew and capacitance | Liberty limits | met | 1 macro pin 0.659 ns against 0.595 ns, pending | no layout |
-| Outline | at most 3,830,000 um2 (locked goal) | 3.8293e6 um2 | same outline (frozen check) | no layout |
-| Size | about 32,000 cells (limit 64,000) | 34,240 after synthesis, 41,641 placed | +309, -29 cells (0.74% of 41,653) | 11 new registers; stage stopped |
-| Static IR drop | within 3% per rail (2% the block's share) | 0.17% (2.02 mV) at 94.7 mW | 0.17% (2.04 mV) at 94.9 mW | no layout |
-| DRC and LVS | clean, no waiver | clean; router 0 violations | clean | no layout |
-| ECO size | at most 1% added or moved | | 309 of 41,653 (0.74%, ECO report); 296 added, 0 moved by sign-off's count, which leaves out diodes | not reached |
+| Pixel clock | 115 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.088 ns (`g_lane[0].u_sharpen.detail_delay_q[3]` to `boost_q[15]`) | +0.082 ns (`u_xfer.gain[9]` to `g_lane[3].u_diffuse.residual[4]`) | +0.082 ns (the same path) |
+| Hold | 50 ps uncertainty, every corner | +0.027 ns (`in_data[35]` to `u_input.spare_data[35]`, fast, both modes) | +0.030 ns (the same path) | +0.030 ns (the same path) |
+| Register clock | 50 MHz, asynchronous | met | met | met |
+| Scan shift | 25 MHz, second mode | met; eight chains shift (own check) | met; chains shift | met; chains shift |
+| Error-diffusion loop | at most 60% of the period at slow (base); ECO 1's clamped loop closes at slow | 50.5% (flow's report after routing) | 81.4%, slack 1.614 ns (ECO's report) | 81.4%, slack 1.615 ns (ECO's report) |
+| Throughput | at most 1,900 cycles for a 1,872-column stripe | 1,872 (bench) | 1,872 (patched bench) | 1,872 (patched bench) |
+| Latency | at most 16 cycles to lane 0 | 14 (bench) | 14 | 14 |
+| Port budgets and skew | 4.3 / 3.1 / 9 ns, port-register skew at most 0.5 ns | met; pclk port skew 0.313 ns at slow | met; 0.322 ns | met; 0.322 ns |
+| Clock slew | at most 150 ps at typical | 91 ps | 91 ps | 96 ps |
+| pclk skew over flops | aim 0.5 ns at slow (own check, held at 1.2 ns) | 1.177 ns, pending against the aim | 1.177 ns | 1.177 ns |
+| Slew and capacitance | Liberty limits | met | met | met |
+| Outline | at most 3,830,000 um2 (locked goal) | 3.8293e6 um2 | same outline (frozen check) | same outline (frozen check) |
+| Size | about 32,000 cells (limit 64,000) | 34,240 after synthesis; 41,635 placed, fill aside | 41,917 placed | 41,964 placed |
+| Static IR drop | within 3% per rail (2% the block's share) | 0.17% (2.02 mV) at 94.7 mW | 0.17% (2.04 mV) at 94.9 mW | 0.17% (2.04 mV) at 95.0 mW |
+| DRC and LVS | clean, no waiver | clean | clean | clean |
+| ECO size | at most 1% of the base's placed instances added or moved | | 311 added, 29 removed, 0 moved: 0.75% of 41,635 (ECO report); 298 by sign-off's count, which leaves out antenna diodes (goal at most 416) | 58 added, 11 removed, 0 moved: 0.14% of 41,635 (ECO report); 55 by sign-off's count |
 
-Base figures come from run r14's sign-off run at commit 579c3ce (recorded
-with the commit of run r14, which holds `runs/signoff.csv`), eco1's from run
-r15 at commit 98e5ef1 (the ECO's report where it says so, else its recorded
-sign-off run, [runs/r15](runs/r15-eco1.rst)). The bench figures are the sign-off bench's.
+Every figure comes from run r16 at commit e0d4a6a: timing, electrical, clock,
+power, DRC, LVS and the ECO goal from each revision's recorded sign-off run;
+the loop's share from the flow's or the ECO's own timing report, as marked; the
+pclk skew over flops from the own clock-tree check; the ECO counts from the ECO
+stage's report; the bench figures from the sign-off bench. The own checks
+passed on each revision: scan shift 16 of 16, four-state reset simulation 10 of
+10, clock tree 9 of 9, TopMetal2 spacing 3 of 3, and the floorplan check 21 of
+21 on the base.
 
-## Tools
 ## Tools
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
@@ -81,7 +83,8 @@ platform files from `$FLOW_HOME`; nothing of either is copied here.
 | `make final` | clock tree and its padding, routing, the closure stage on the routed database, fill and the GDS |
 | `make eco1`, `make eco2` | each ECO revision by script on the routed base (or on `eco1`), into `build/eco1/` and `build/eco2/` |
 | `make views` | the hand-off views (abstract, Liberty and SPEF by corner, netlists, SDC, pin order, GDS) of `base` and `eco2` into `build/views/` |
-| `make signoff` | the whole flow, both ECOs and the views, then each revision's own checks and `signoff run signoff/blonde_cfm.toml -D variant=REVISION` |
+| `make signoff` | the whole flow, both ECOs and the views, then each revision's own checks and `signoff run signoff/blonde_cfm.toml -D variant=REVISION` (`make -j3 -k signoff SIGNOFF_ARGS=--record` runs the revisions side by side and records their figures) |
+| `make release` | `signoff run --release` on each revision, in a run of its own after the recorded one |
 
 Continuous integration runs `.ci/run`, which installs the system packages and
 calls `make test`. Make `build/` a link to a folder outside the checkout if you

@@ -33,10 +33,19 @@ revision handed over (*Blonde-CFM integration notes*, section Revisions).
 | eco1 | `SIGNOFF PASS blonde_cfm-eco1`, 30 passed | `--release`: PASS, 31 passed |
 | eco2 | `SIGNOFF PASS blonde_cfm-eco2`, 30 passed | `--release`: PASS, 31 passed |
 
-Open: the pclk skew over flops is 1.177 ns at the slow corner (own clock-tree
-check, held at 1.2 ns) against the aim of 0.5 ns, after three attempts (runs
-r11 to r13); it stands in [signoff/pending](signoff/pending) with its cause.
-No sign-off item is open.
+No sign-off item is open. Open:
+
+- the pclk skew over flops is 1.177 ns at the slow corner (own clock-tree
+  check, held at 1.2 ns) against the aim of 0.5 ns, after three attempts (runs
+  r11 to r13); it stands in [signoff/pending](signoff/pending) with its cause;
+- ECO 2's stripe window is decoded from the input stage's registers; its
+  equality with the registered form rests on the argument in the
+  specification (section ECO 2, stall flag) and on the patched bench, and no
+  formal proof of it was run;
+- the reroute and per-corner extraction blocks stand in three and two
+  scripts (`flow/route_eco.tcl`, `flow/closure.tcl`, `eco/route.tcl`;
+  `flow/extract_corners.tcl`, `eco/extract.tcl`) and are to be shared at the
+  next rebuild, so that the release's scripts stay those that built it.
 
 | Target | Requirement | base | eco1 | eco2 |
 |---|---|---|---|---|
@@ -44,7 +53,7 @@ No sign-off item is open.
 | Hold | 50 ps uncertainty, every corner | +0.027 ns (`in_data[35]` to `u_input.spare_data[35]`, fast, both modes) | +0.030 ns (the same path) | +0.030 ns (the same path) |
 | Register clock | 50 MHz, asynchronous | met | met | met |
 | Scan shift | 25 MHz, second mode | met; eight chains shift (own check) | met; chains shift | met; chains shift |
-| Error-diffusion loop | at most 60% of the period at slow (base); ECO 1's clamped loop closes at slow | 50.5% (flow's report after routing) | 81.4%, slack 1.614 ns (ECO's report) | 81.4%, slack 1.615 ns (ECO's report) |
+| Error-diffusion loop | at most 60% of the period at slow (base); ECO 1's clamped loop closes at slow | 50.5% (flow's report on the final layout) | 81.4%, slack 1.614 ns (ECO's report) | 81.4%, slack 1.615 ns (ECO's report) |
 | Throughput | at most 1,900 cycles for a 1,872-column stripe | 1,872 (bench) | 1,872 (patched bench) | 1,872 (patched bench) |
 | Latency | at most 16 cycles to lane 0 | 14 (bench) | 14 | 14 |
 | Port budgets and skew | 4.3 / 3.1 / 9 ns, port-register skew at most 0.5 ns | met; pclk port skew 0.313 ns at slow | met; 0.322 ns | met; 0.322 ns |

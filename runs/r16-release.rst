@@ -22,7 +22,9 @@ earlier runs:
 - ``signoff run signoff/blonde_cfm.toml -D variant=REVISION --release --out
   build/signoff/release-REVISION`` on each revision at commit e0d4a6a, after
   its recorded run (sign-off refuses ``--release`` and ``--record`` in one run).
-  Commit 5934da1 later gives the same command as ``make release``.
+  Commit 5934da1 later gives the same command as ``make release``; ``make -j3
+  release THREADS=4`` at commit a4be1b8, which changes no stage input, passed
+  on each revision again (30, 31 and 31 passed).
 
 Release 1.0 is commit e0d4a6a: every layout, view and sign-off figure below
 comes from files that make builds from it.

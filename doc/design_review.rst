@@ -532,7 +532,7 @@ column says. Row T14 was found by run r18, not by the review.
        fanout buffers. Each gate now goes back to its hub with a strong
        buffer beside it, so that the enable reaches the gates of a hub as
        one group.
-     - Sign-off setup (gating checks included), runs r17, r18 and r19
+     - Sign-off setup (gating checks included), runs r17 to r20
    * - T4
      - The layout holds more gates than the 19 of the RTL, and that a
        copy is equal to its original rests on sign-off's equivalence check.
@@ -624,4 +624,4 @@ column says. Row T14 was found by run r18, not by the review.
      - The leaf's buffer keeps one part and each other part gets a copy of
        it fed from the leaf's parent. Only a full parent feeds the parts a
        level deeper.
-     - Own clock-tree check, run r19
+     - Own clock-tree check, runs r19 and r20

@@ -252,9 +252,16 @@ Status of the views
 ===================
 
 Both revisions that are handed over, ``base`` and ``eco2``, are signed off in
-release 1.0 (run r16, commit e0d4a6a). ``make views`` built
+release 1.1 (run r20, commit 4b589fa). ``make views`` built
 ``build/views/base/`` and ``build/views/eco2/`` in that run from the layouts
-that the same ``make signoff`` built and signed off. The views are not
+that the same ``make signoff`` built and signed off, and ``make check-views``
+read each revision's SDC of each mode in a session with the views alone and
+matched two pins' antenna areas with a count by hand. Release 1.1 keeps
+release 1.0's outline, pins, pin order and supply straps; its ``pclk`` tree is
+new, so the clock latency in its timing models is shorter (a mean arrival of 2.16 ns
+at the flops at the slow corner, against 3.34 ns in release 1.0, by
+sign-off), and a chip balanced to release 1.0's models must be balanced
+again. The views are not
 committed; a checkout of the release rebuilds them. Sign-off judged the
 layouts, not the views: no view is compared with a rebuilt one, and the timing
 models were not checked against flat timing. Any figure of yours that rests on

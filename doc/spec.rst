@@ -697,15 +697,22 @@ room is the part fed a level deeper, through the leaf's buffer. ``reg_clk`` ente
 the south edge, and its tree is the tree builder's alone and stays in the
 south strip.
 
-===============================  ==============  ============================
-Figure (base, slow corner)       Target          Measured by
-===============================  ==============  ============================
-``pclk`` skew over the flops     0.5 ns          own clock-tree check
-``pclk`` insertion, latest flop  2.5 ns          own clock-tree check
-Hold cells                       1,000           flow's cell count
-Power, workload                  below 94.7 mW   sign-off
-Clock network power              below 34.4 mW   sign-off
-===============================  ==============  ============================
+===============================  ==============  ========================  ===========  ===========
+Figure (base, slow corner)       Target          Measured by               Release 1.0  Release 1.1
+===============================  ==============  ========================  ===========  ===========
+``pclk`` skew over the flops     0.5 ns          own clock-tree check      1.177 ns     0.438 ns
+``pclk`` insertion, latest flop  2.5 ns          own clock-tree check      3.627 ns     2.295 ns
+Hold cells                       1,000           cell count of the final   2,028        390
+                                                 database
+Power, workload                  below 94.7 mW   sign-off                  94.70 mW     88.86 mW
+Clock network power              below 34.4 mW   sign-off                  34.37 mW     29.78 mW
+Setup margin                     met             sign-off                  +0.088 ns    +0.097 ns
+===============================  ==============  ========================  ===========  ===========
+
+Release 1.0's figures are run r16's and release 1.1's run r20's, each a
+clean build of its release commit. The own clock-tree check holds the skew at
+0.45 ns, the figure reached with a margin, and the latest flop at 2.5 ns; both
+limits fail on release 1.0's base.
 
 The design has full scan with eight chains. In shift mode both clocks run at
 25 MHz from the tester, and no chain mixes clock domains. The ``reg_clk`` flops

@@ -278,3 +278,36 @@ by one). An empty cell means that the stage was not reached.
      - 39,452
      - 
      - `r19 <r19-gates-at-hubs.rst>`_
+   * - r20 base
+     - 4b589fa
+     - clean checkout: flow, closure stage, views, recorded sign-off, release run
+     - +0.097
+     - 0.0
+     - +0.242 / +0.067
+     - 0
+     - 0
+     - 39,452
+     - 765,083
+     - `r20 <r20-release.rst>`_
+   * - r20 eco1
+     - 4b589fa
+     - ECO 1 with closure rounds, recorded sign-off, release run
+     - +0.078
+     - 0.0
+     - +0.240 / +0.069
+     - 0
+     - 0
+     - 39,744
+     - 768,516
+     - `r20 <r20-release.rst>`_
+   * - r20 eco2
+     - 4b589fa
+     - ECO 2 with closure rounds, views, recorded sign-off, release run
+     - +0.099
+     - 0.0
+     - +0.240 / +0.069
+     - 0
+     - 0
+     - 39,810
+     - 769,554
+     - `r20 <r20-release.rst>`_

@@ -8,18 +8,20 @@ levels by Floyd-Steinberg error diffusion, four subpixels per cycle. It is one
 flat block on IHP SG13G2 at 115 MHz, with twelve SRAM macros, in an L-shaped
 outline that leaves the north-east corner to the waveform engine's memory.
 
-![Routed layout of the base revision without fill, run r16](runs/r16-base.png)
+![Routed layout of the base revision without fill, run r20](runs/r20-base.png)
 
 ## Status
 
-**Release 1.0 is commit e0d4a6a.** From a clean checkout at that commit,
-`make signoff` builds the base revision, both ECO revisions and the views, and
-each revision's own checks pass and its whole `signoff run` ends `SIGNOFF PASS`
-(run r16, [runs/r16](runs/r16-release.rst), recorded in
-[runs/signoff.csv](runs/signoff.csv)); `signoff run --release` passes on each
-revision at the same commit. The build folder began empty; make built every
-stage from committed files, some of them at earlier commits whose stage inputs
-equal e0d4a6a's in content, which the run record lists.
+**Release 1.1 is the commit tagged `v1.1`.** From a clone of commit 4b589fa
+with an empty build folder, one `make -j3 -k signoff THREADS=8
+SIGNOFF_ARGS=--record` built the base revision, both ECO revisions and the
+views in 126 minutes; each revision's own checks passed and its whole `signoff
+run` ended `SIGNOFF PASS`, and `make -j3 release` then passed on each revision
+in the same clone (run r20, [runs/r20](runs/r20-release.rst), figures in
+[runs/signoff.csv](runs/signoff.csv) as that run recorded them). The tagged
+commit adds to 4b589fa only the recorded `runs/signoff.csv`, the run records
+and the documents; no stage input differs. Release 1.0 (commit e0d4a6a, tag
+`v1.0`, run r16) stays buildable from its commit.
 
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
 RTL freeze). The block is built in three revisions: `base` (the frozen RTL),
@@ -27,84 +29,82 @@ RTL freeze). The block is built in three revisions: `base` (the frozen RTL),
 `eco2` (ECO 2, the stall flag, applied by script to `eco1`), which is the ECO
 revision handed over (*Blonde-CFM integration notes*, section Revisions).
 
-| Revision | Sign-off (run r16, commit e0d4a6a) | Release run |
+| Revision | Sign-off (run r20, commit 4b589fa) | Release run (r20) |
 |---|---|---|
 | base | `SIGNOFF PASS blonde_cfm-base`, 29 passed | `--release`: PASS, 30 passed |
 | eco1 | `SIGNOFF PASS blonde_cfm-eco1`, 30 passed | `--release`: PASS, 31 passed |
 | eco2 | `SIGNOFF PASS blonde_cfm-eco2`, 30 passed | `--release`: PASS, 31 passed |
 
-Release 1.0 signs off every revision, and no sign-off item of it is open.
-Release 1.1, a pclk tree designed from the floorplan (*Blonde-CFM
-specification*, section Clock tree and scan), is in work and not made. Its
-clean build at commit 43a3034 (run r18, [runs/r18](runs/r18-clean-build.rst))
-halved the tree's skew and took the hold cells, the trims and the power below
-release 1.0's, but it is not signed off:
+Release 1.1 rebuilds the base's `pclk` tree from the floorplan (*Blonde-CFM
+specification*, section Clock tree and scan) on the frozen netlist, outline,
+pins, pin order and power grid of release 1.0, and applies both ECOs again by
+their scripts. Against release 1.0, on the base:
 
-| Figure (base, slow corner) | Target | Release 1.0 (r16, e0d4a6a) | r18 (43a3034) |
+| Figure (base) | Target of release 1.1 | Release 1.0 (r16, e0d4a6a) | Release 1.1 (r20, 4b589fa) |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL`, 28 passed; slack -0.273 ns at lane 1's clock-gate enable |
-| pclk skew over flops (own check) | at most 0.5 ns | 1.177 ns | 0.514 ns (the check holds 0.45 ns and failed) |
-| pclk latest flop (own check) | at most 2.5 ns | 3.627 ns | 2.436 ns |
-| Hold cells | at most 1,000 | 2,028 | 532 |
-| Cells in the tree's trims or padding | reported | 707 (34 delay cells) | 189 (8 delay cells) |
-| Power, workload (sign-off) | below 94.7 mW | 94.70 mW | 88.50 mW |
-| Clock network power (sign-off) | below 34.4 mW | 34.37 mW | 29.49 mW |
-| Setup margin (sign-off) | met | +0.088 ns | -0.273 ns |
-| Hold margin (sign-off) | met | +0.027 ns | +0.070 ns |
-| Error-diffusion loop (flow's report) | at most 60% | 50.5% | 48.4% |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed |
+| pclk skew over flops, slow (own check) | at most 0.5 ns | 1.177 ns | 0.438 ns (the check holds 0.45 ns) |
+| pclk latest flop, slow (own check) | at most 2.5 ns | 3.627 ns | 2.295 ns |
+| pclk mean latency (sign-off) | reported | 3.34 ns | 2.16 ns |
+| Hold cells | at most 1,000 | 2,028 | 390 |
+| Cells in the tree's trims or padding | reported | 707 (34 delay cells) | 153 (1 delay cell) |
+| Instances other than fill | reported | 41,635 | 39,452 |
+| Power, workload (sign-off) | below 94.7 mW | 94.70 mW | 88.86 mW |
+| Clock network power (sign-off) | below 34.4 mW | 34.37 mW | 29.78 mW |
+| of it tree buffers / trims / delay cells / gates / inverters | reported | 29.63 / 4.42 / 0.15 / 0.10 / 0.07 mW | 28.77 / 0.76 / 0.004 / 0.17 / 0.07 mW |
+| of the tree, its wires' switching (estimate) | reported | 6.11 mW | 4.22 mW |
+| Registers' internal power, clock pins | reported | 30.06 mW | 30.06 mW |
+| Setup margin, slow (sign-off) | met | +0.088 ns | +0.097 ns |
+| Hold margin, every corner (sign-off) | met | +0.027 ns | +0.067 ns |
+| Error-diffusion loop, base (flow's report) | at most 60% | 50.5% | 49.5% |
+| Error-diffusion loop after ECO 1 (ECO's report) | closes at slow | 81.4%, slack 1.614 ns | 79.9%, slack 1.745 ns |
 
-In r18 eco1 missed setup on the same enable (-0.409 ns) and eco2's ECO stage
-stopped in its repair (RSZ-3006 on the same enable's net), so neither ECO
-revision nor the views of eco2 are signed off, and `make release` was not
-run. The causes and the fixes that followed stand in the run records r18 and
-r19. Run r19 took the base with those fixes from the tree stage to the GDS:
-sign-off's slack, clock, electrical, routing and parasitics groups passed
-(setup +0.097 ns, hold +0.067 ns), and the own clock check read 0.438 ns of
-skew and 2.295 ns for the latest flop, with 390 hold cells and 153 trim cells
-([runs/r19](runs/r19-gates-at-hubs.rst)). On that base, `make eco1` built
-eco1 (321 cells added, 29 removed, 0.81% of the base; the ECO's extracted
-report reads setup +0.024 ns, hold +0.074 ns and the loop at 79.9%), with no
-sign-off run; eco2 had only started when the session's runs ended. The clean build
-with the ECO revisions, the views and the release run is the next step.
+The clock power's parts come from `scripts/clock_power.py` on each sign-off
+run, whose sums equal sign-off's figures; the wire share splits each clock
+driver's switching power by capacitance and is an estimate.
 
 Open:
 
-- release 1.1: a clean `make signoff` and `make release` at one commit with
-  the fixes of run r19;
 - ECO 2's stripe window is decoded from the input stage's registers; its
   equality with the registered form rests on the argument in the
   specification (section ECO 2, stall flag) and on the patched bench, and no
   formal proof of it was run.
+- Listed weaknesses of the tree (*Blonde-CFM design review*, section Review
+  of the clock tree): the ECO script does not look at the array's side when it
+  picks a leaf (T7); the chains are not restitched after the tree (T9); the
+  trims' delay model reads short on extracted wires. The skew check passes the
+  base by 12 ps, and the south strip's free flops still spread over 0.346 ns.
 
-The figures below are release 1.0's.
+The figures below are release 1.1's (run r20, commit 4b589fa).
 
 | Target | Requirement | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Pixel clock | 115 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.088 ns (`g_lane[0].u_sharpen.detail_delay_q[3]` to `boost_q[15]`) | +0.082 ns (`u_xfer.gain[9]` to `g_lane[3].u_diffuse.residual[4]`) | +0.082 ns (the same path) |
-| Hold | 50 ps uncertainty, every corner | +0.027 ns (`in_data[35]` to `u_input.spare_data[35]`, fast, both modes) | +0.030 ns (the same path) | +0.030 ns (the same path) |
+| Pixel clock | 115 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | setup +0.097 ns (`in_first` to `u_input.ready_q_reg/D`) | +0.078 ns (the same path) | +0.099 ns (the same path) |
+| Hold | 50 ps uncertainty, every corner | +0.067 ns (`g_lane[1].u_diffuse.residual[2]` to `g_lane[2].u_diffuse.g_chained.up_previous[2]`, fast, both modes) | +0.069 ns (removal, `reg_rst_n` to `u_reg_reset.stage2_reg`, fast, shift) | +0.069 ns (the same check) |
 | Register clock | 50 MHz, asynchronous | met | met | met |
 | Scan shift | 25 MHz, second mode | met; eight chains shift (own check) | met; chains shift | met; chains shift |
-| Error-diffusion loop | at most 60% of the period at slow (base); ECO 1's clamped loop closes at slow | 50.5% (flow's report on the final layout) | 81.4%, slack 1.614 ns (ECO's report) | 81.4%, slack 1.615 ns (ECO's report) |
+| Error-diffusion loop | at most 60% of the period at slow (base); ECO 1's clamped loop closes at slow | 49.5% (flow's report on the final layout) | 79.9%, slack 1.745 ns (ECO's report) | 80.0%, slack 1.743 ns (ECO's report) |
 | Throughput | at most 1,900 cycles for a 1,872-column stripe | 1,872 (bench) | 1,872 (patched bench) | 1,872 (patched bench) |
 | Latency | at most 16 cycles to lane 0 | 14 (bench) | 14 | 14 |
-| Port budgets and skew | 4.3 / 3.1 / 9 ns, port-register skew at most 0.5 ns | met; pclk port skew 0.313 ns at slow | met; 0.322 ns | met; 0.322 ns |
-| Clock slew | at most 150 ps at typical | 91 ps | 91 ps | 96 ps |
-| pclk skew over flops | aim 0.5 ns at slow (own check) | 1.177 ns (1.0 held the check at 1.2 ns) | 1.177 ns | 1.177 ns |
+| Port budgets and skew | 4.3 / 3.1 / 9 ns, port-register skew at most 0.5 ns | met; pclk port skew 0.292 ns at slow | met; 0.292 ns | met; 0.291 ns |
+| Clock slew | at most 150 ps at typical | 52 ps | 54 ps | 54 ps |
+| pclk skew over flops | 0.5 ns at slow (own check, held at 0.45 ns) | 0.438 ns | 0.439 ns | 0.441 ns |
+| pclk latest flop | 2.5 ns at slow (own check) | 2.295 ns | 2.297 ns | 2.299 ns |
 | Slew and capacitance | Liberty limits | met | met | met |
 | Outline | at most 3,830,000 um2 (locked goal) | 3.8293e6 um2 | same outline (frozen check) | same outline (frozen check) |
-| Size | about 32,000 cells (limit 64,000) | 34,240 after synthesis; 41,635 placed, fill aside | 41,917 placed | 41,964 placed |
-| Static IR drop | within 3% per rail (2% the block's share) | 0.17% (2.02 mV) at 94.7 mW | 0.17% (2.04 mV) at 94.9 mW | 0.17% (2.04 mV) at 95.0 mW |
+| Size | about 32,000 cells (limit 64,000) | 34,240 after synthesis; 39,452 placed, fill aside | 39,744 placed | 39,810 placed |
+| Static IR drop | within 3% per rail (2% the block's share) | 0.14% (1.68 mV) at 88.9 mW | 0.14% (1.69 mV) at 89.1 mW | 0.14% (1.69 mV) at 89.1 mW |
 | DRC and LVS | clean, no waiver | clean | clean | clean |
-| ECO size | at most 1% of the base's placed instances added or moved | | 311 added, 29 removed, 0 moved: 0.75% of 41,635 (ECO report); 298 by sign-off's count, which leaves out antenna diodes (goal at most 416) | 58 added, 11 removed, 0 moved: 0.14% of 41,635 (ECO report); 55 by sign-off's count |
+| ECO size | at most 1% of the base's placed instances added or moved | | 321 added, 29 removed, 0 moved: 0.81% of 39,452 (ECO report); sign-off's goal figure 0.755% | 77 added, 11 removed, 0 moved: 0.19% of 39,744 (ECO report); sign-off's 0.143% |
 
-Every figure comes from run r16 at commit e0d4a6a: timing, electrical, clock,
+Every figure comes from run r20 at commit 4b589fa: timing, electrical, clock,
 power, DRC, LVS and the ECO goal from each revision's recorded sign-off run;
 the loop's share from the flow's or the ECO's own timing report, as marked; the
-pclk skew over flops from the own clock-tree check; the ECO counts from the ECO
-stage's report; the bench figures from the sign-off bench. The own checks
-passed on each revision: scan shift 16 of 16, four-state reset simulation 10 of
-10, clock tree 9 of 9, TopMetal2 spacing 3 of 3, and the floorplan check 21 of
-21 on the base.
+pclk skew and latest flop from the own clock-tree check; the ECO counts from
+the ECO stage's report; the bench figures from the sign-off bench. The own
+checks passed on each revision: scan shift 16 of 16, four-state reset
+simulation 10 of 10, clock tree 10 of 10, TopMetal2 spacing 3 of 3, and the
+floorplan check 21 of 21 on the base.
 
 ## Tools
 

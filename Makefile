@@ -231,7 +231,7 @@ check-views: views
 	openroad -python -no_splash -exit tests/pin_antenna.py $(VIEWS_BUILD)/base/blonde_cfm.lef
 
 # Continuous integration
-test: test-model test-bench synth-timing timing test-floorplan test-early
+test: test-model test-bench prove-window synth-timing timing test-floorplan test-early
 	@echo "test: every step passed"
 
 test-model:
@@ -240,6 +240,31 @@ test-model:
 # Bench, coverage and mutants
 test-bench:
 	signoff run signoff/blonde_cfm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/test-bench
+
+# ECO 2's decoded stripe window against its registered form
+# tests/formal/registered_window.py writes the eco2 input stage with both forms
+# of the window level, and tests/formal/stripe_window.sby proves them equal by
+# k-induction (task prove), reaches an open window before and after a width
+# load (task reach), and must fail where the width may load in any cycle (task
+# bad). The writer must refuse the base's input stage, which has no window.
+FORMAL_BUILD := $(BUILD)/formal
+.PHONY: prove-window
+prove-window: $(BUILD)/eco2/src/patched
+	rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)
+	if python3 tests/formal/registered_window.py rtl/cfm_input.sv $(FORMAL_BUILD)/refused.sv; then \
+	  echo "prove-window: FAIL, the writer took the base's input stage"; exit 1; fi
+	python3 tests/formal/registered_window.py $(BUILD)/eco2/src/rtl/cfm_input.sv $(FORMAL_BUILD)/cfm_input_both.sv
+	cp tests/formal/stripe_window.sv tests/formal/stripe_window.sby $(FORMAL_BUILD)/
+	cd $(FORMAL_BUILD) && timeout 900 sby -f stripe_window.sby > sby.log 2>&1; \
+	  status=$$?; grep -E "summary|DONE" sby.log; \
+	  if [ $$status -ne 0 ]; then echo "prove-window: FAIL, sby ended with status $$status"; exit 1; fi
+	for task in prove reach bad; do \
+	  test -f $(FORMAL_BUILD)/stripe_window_$$task/status || { echo "prove-window: FAIL, no status of task $$task"; exit 1; }; \
+	done
+	grep -q "^PASS" $(FORMAL_BUILD)/stripe_window_prove/status || { echo "prove-window: FAIL, the proof did not pass"; exit 1; }
+	grep -q "^PASS" $(FORMAL_BUILD)/stripe_window_reach/status || { echo "prove-window: FAIL, a cover was not reached"; exit 1; }
+	grep -q "^FAIL" $(FORMAL_BUILD)/stripe_window_bad/status || { echo "prove-window: FAIL, the bad environment was not caught"; exit 1; }
+	@echo "prove-window: PASS, the decoded window equals the registered form in every reachable cycle"
 
 # Floorplan and scan targets of the placed design
 test-floorplan: $(FLOW_BUILD)/3_place.odb

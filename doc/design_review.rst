@@ -442,11 +442,17 @@ here are the runs of each revision's patched testbench, which the patches in
        level is decoded from the input stage's registers, which gives the
        same value in every reachable cycle, because the shadow width loads
        only while the stage is idle with ``in_ready`` low. The argument is
-       written out there; no formal proof of the equality was run.
-     - The patched bench on ``eco2``, 16 of 16 runs with coverage and mutants
-       passing (``signoff run -D variant=eco2 --only
-       lock,design,bench,coverage,mutants``), and ``eco2``'s sign-off, whose
-       equivalence check proves the layout against the patched RTL.
+       written out there, and ``make prove-window`` proves the equality.
+     - ``make prove-window`` (part of ``make test``): a k-induction proof
+       that the decoded level equals the registered form in every cycle
+       after reset, on the ``eco2`` input stage with the shadow width loaded
+       as the configuration transfer loads it; two covers reach an open
+       window before and after a width load, and the same proof fails when
+       the width may load in any cycle. The patched bench on ``eco2``, 16 of
+       16 runs with coverage and mutants passing (``signoff run -D
+       variant=eco2 --only lock,design,bench,coverage,mutants``), and
+       ``eco2``'s sign-off, whose equivalence check proves the layout against
+       the patched RTL.
 
 The following cases were also worked through and found sound. Two runs cannot
 both reach their third stall edge within one ``reg_clk`` period, because their

@@ -885,8 +885,12 @@ registers, so that it adds no gates behind the input stage's next-state logic.
 It equals the registered decode of the next state in every reachable cycle,
 because the shadow width, from which the last column is taken, loads only while
 the stage is idle with ``in_ready`` low, at least two cycles before a frame can
-start. The registered form, copied into the routed database in run r15, had a
-setup slack of -2.07 ns at its D pin on placement estimates. A stall
+start. ``make prove-window`` proves the equality by k-induction on the
+``eco2`` input stage, with the shadow width loaded only where the
+configuration transfer loads it (``load_pending`` and ``load_window`` high)
+and every other input free, and shows that the proof fails when the width may
+load in any cycle. The registered form, copied into the routed database in run
+r15, had a setup slack of -2.07 ns at its D pin on placement estimates. A stall
 edge is that level and ``in_ready`` high with ``in_valid`` low, one gate from
 the port into the run counter. The run counter and pending therefore end
 fetch-stream input paths like the input stage's registers, with the 4.135 ns of

@@ -63,12 +63,15 @@ The clock power's parts come from `scripts/clock_power.py` on each sign-off
 run, whose sums equal sign-off's figures; the wire share splits each clock
 driver's switching power by capacitance and is an estimate.
 
+After run r20, `make prove-window` (part of `make test`) proves by
+k-induction that ECO 2's stripe window, decoded from the input stage's
+registers, equals its registered form in every cycle after reset; until then
+the equality rested on the argument in the specification (section ECO 2, stall
+flag) and on the patched bench. The proof adds test files only and changes no
+stage input of the release.
+
 Open:
 
-- ECO 2's stripe window is decoded from the input stage's registers; its
-  equality with the registered form rests on the argument in the
-  specification (section ECO 2, stall flag) and on the patched bench, and no
-  formal proof of it was run.
 - Listed weaknesses of the tree (*Blonde-CFM design review*, section Review
   of the clock tree): the ECO script does not look at the array's side when it
   picks a leaf (T7); the chains are not restitched after the tree (T9); the
@@ -111,14 +114,16 @@ floorplan check 21 of 21 on the base.
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 version 1.6d), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and
-GNU make. The IHP SG13G2 kit is read from `$PDK_ROOT` and the OpenROAD flow
+GNU make, and SymbiYosys (`sby`) with the Yices SMT solver for the proof of
+ECO 2's stripe window. The IHP SG13G2 kit is read from `$PDK_ROOT` and the OpenROAD flow
 platform files from `$FLOW_HOME`; nothing of either is copied here.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, bench, coverage and mutants, synthesis, the flow through placement, the floorplan check and the early sign-off run |
+| `make test` | the test command: model self-test, bench, coverage and mutants, the proof of ECO 2's stripe window, synthesis, the flow through placement, the floorplan check and the early sign-off run |
+| `make prove-window` | patches the sources for ECO 2 and proves by k-induction (SymbiYosys) that the decoded stripe window equals its registered form; the proof must fail on a width that loads in any cycle |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make final` | clock tree and its trims, routing, the closure stage on the routed database, fill and the GDS |
 | `make eco1`, `make eco2` | each ECO revision by script on the routed base (or on `eco1`), into `build/eco1/` and `build/eco2/` |

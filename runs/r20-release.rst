@@ -164,6 +164,10 @@ The mutant runs left the two survivors of design review row L1 on each
 revision (the error memory's read-issue term and the input stage's second
 skid entry), as in release 1.0; both mutant bars are met.
 
-Release 1.1 is the commit that adds this record. It differs from 4b589fa only
-in ``runs/`` and the documents, so its stage inputs equal those of this run
-in content.
+Release 1.1 is commit 551daa6, the commit that adds this record. It differs
+from 4b589fa only in ``runs/`` and the documents, so its stage inputs equal
+those of this run in content. A clone of 551daa6 whose ``build/`` link pointed
+at this run's build folder ran ``make -j3 release THREADS=4`` again: it built
+nothing, and each revision passed with the committed ``runs/signoff.csv``
+(base 30 passed, eco1 and eco2 31 each, the record check 17, 18 and 18 items)
+in 784 s.

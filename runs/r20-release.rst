@@ -89,16 +89,19 @@ of it delay cells                         0.15 mW            0.004 mW
 of it clock gates                         0.10 mW            0.17 mW
 of it dummy-load inverters                0.07 mW            0.07 mW
 of the tree, its wires' switching         6.11 mW            4.22 mW
-Registers' internal power (clock pins)    30.06 mW           30.06 mW
+of the tree, into the flops' clock pins   2.48 mW            2.48 mW
+Registers' internal power                 30.06 mW           30.06 mW
 IR drop (sign-off)                        0.17%              0.14% (1.68 mV)
 Error-diffusion loop (flow's report)      50.5%              49.5%
 ========================================  =================  =================
 
 The wire share is an estimate that splits each clock driver's switching
 power by capacitance between wire and pins; the sums are sign-off's. The
-switching into the flops' clock pins is 2.48 mW of the tree's switching in
-r20. The setup margin's worst path is now an input port's (``in_first``, on
-its 4.3 ns budget); the worst register path of r16 is no longer the worst.
+switching into the flops' clock pins is part of the tree's switching, the
+same in both runs because the flops are the same; the registers' internal
+power stands outside the clock network in sign-off's split. The setup
+margin's worst path is now an input port's (``in_first``, on its 4.3 ns
+budget); the worst register path of r16 is no longer the worst.
 
 ECO revisions
 =============

@@ -54,7 +54,8 @@ their scripts. Against release 1.0, on the base:
 | Clock network power (sign-off) | below 34.4 mW | 34.37 mW | 29.78 mW |
 | of it tree buffers / trims / delay cells / gates / inverters | reported | 29.63 / 4.42 / 0.15 / 0.10 / 0.07 mW | 28.77 / 0.76 / 0.004 / 0.17 / 0.07 mW |
 | of the tree, its wires' switching (estimate) | reported | 6.11 mW | 4.22 mW |
-| Registers' internal power, clock pins | reported | 30.06 mW | 30.06 mW |
+| of the tree, its switching into the flops' clock pins | reported | 2.48 mW | 2.48 mW |
+| Registers' internal power (sign-off), outside the clock network | reported | 30.06 mW | 30.06 mW |
 | Setup margin, slow (sign-off) | met | +0.088 ns | +0.097 ns |
 | Hold margin, every corner (sign-off) | met | +0.027 ns | +0.067 ns |
 | Error-diffusion loop, base (flow's report) | at most 60% | 50.5% | 49.5% |

@@ -40,7 +40,7 @@ $(STAMPS)/synth-timing: $(NETLIST) flow/synth_timing.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/macros.py flow/pins.py flow/pin_order.csv FORCE ; $(stamp)
 $(STAMPS)/scan: $(FLOW_BUILD)/1_floorplan.odb flow/scan_replace.tcl FORCE ; $(stamp)
 $(STAMPS)/pdn: $(FLOW_BUILD)/1_scan.odb flow/pdn.tcl FORCE ; $(stamp)
-$(STAMPS)/place: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC) FORCE ; $(stamp)
+$(STAMPS)/place: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/spares.csv flow/scan_stitch.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/groute: $(FLOW_BUILD)/3_place.odb flow/groute.tcl FORCE ; $(stamp)
 $(STAMPS)/timing: $(FLOW_BUILD)/3_place.odb flow/report_timing.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/tree: $(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/cts.tcl $(SDC) FORCE ; $(stamp)
@@ -220,7 +220,10 @@ $(VIEWS_BUILD)/eco2/blonde_cfm.gds: $(STAMPS)/views-eco2
 
 # Each mode's SDC is read in a session with only the views and the kit, and
 # the base's abstract is read back and two pins' antenna areas are compared
-# with a count by hand on the bases of runs r16 to r18.
+# with a count by hand on the bases of runs r16 to r18. The base's and eco2's
+# GDS are then compared layer by layer. The comparison must fail on a copy of
+# the base with one Activ shape added, and passes only where eco2 differs on
+# Metal1 to Metal5 and Via1 to Via4 alone.
 check-views: views
 	for revision in base eco2; do \
 	  for mode in func shift; do \
@@ -229,6 +232,16 @@ check-views: views
 	  done; \
 	done
 	openroad -python -no_splash -exit tests/pin_antenna.py $(VIEWS_BUILD)/base/blonde_cfm.lef
+	@mkdir -p $(VIEWS_BUILD)/gds
+	$(PYTHON_EXE) tests/gds/add_shape.py $(VIEWS_BUILD)/base/blonde_cfm.gds $(VIEWS_BUILD)/gds/base_activ.gds
+	if $(PYTHON_EXE) scripts/gds_layers.py $(VIEWS_BUILD)/base/blonde_cfm.gds $(VIEWS_BUILD)/gds/base_activ.gds \
+	  --threads $(THREADS) > $(VIEWS_BUILD)/gds/base_activ.log; then \
+	  echo "check-views: FAIL, the GDS comparison passed a copy with a shape added on Activ"; exit 1; fi
+	grep -qx "gds_layers: FAIL, layers outside Metal1 to Metal5 and Via1 to Via4 differ: Activ.drawing (1/0)" \
+	  $(VIEWS_BUILD)/gds/base_activ.log || { tail -3 $(VIEWS_BUILD)/gds/base_activ.log; \
+	  echo "check-views: FAIL, the GDS comparison did not name Activ alone"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_layers.py $(VIEWS_BUILD)/base/blonde_cfm.gds $(VIEWS_BUILD)/eco2/blonde_cfm.gds \
+	  --threads $(THREADS) | tee $(VIEWS_BUILD)/gds/base_eco2.log
 
 # Continuous integration
 test: test-model test-bench prove-window synth-timing timing test-floorplan test-early
@@ -267,8 +280,20 @@ prove-window: $(BUILD)/eco2/src/patched
 	@echo "prove-window: PASS, the decoded window equals the registered form in every reachable cycle"
 
 # Floorplan and scan targets of the placed design
+# The check must also fail on a copy with one spare untied and one removed.
 test-floorplan: $(FLOW_BUILD)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb --scan
+	openroad -python -no_splash -exit tests/spares/break_spares.py $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place_broken.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_BUILD)/3_place_broken.odb --scan \
+	  > $(FLOW_BUILD)/check_floorplan_broken.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|passed" $(FLOW_BUILD)/check_floorplan_broken.log; \
+	  if [ $$status -eq 0 ]; then echo "test-floorplan: FAIL, the check passed the broken copy"; exit 1; fi; \
+	  grep -q "^FAIL spare count" $(FLOW_BUILD)/check_floorplan_broken.log \
+	    || { echo "test-floorplan: FAIL, the removed spare was not caught"; exit 1; }; \
+	  grep -q "^FAIL spare ties" $(FLOW_BUILD)/check_floorplan_broken.log \
+	    || { echo "test-floorplan: FAIL, the untied input was not caught"; exit 1; }
+	rm -f $(FLOW_BUILD)/3_place_broken.odb
+	@echo "test-floorplan: PASS, and the broken copy failed as it must"
 
 test-early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/blonde_cfm.toml --early $(FLOW_BUILD)/3_place.odb -j $(THREADS)

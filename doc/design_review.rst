@@ -631,3 +631,165 @@ column says. Row T14 was found by run r18, not by the review.
        it fed from the leaf's parent. Only a full parent feeds the parts a
        level deeper.
      - Own clock-tree check, runs r19 and r20
+
+Review of the spare cells
+=========================
+
+The design of spare cells and metal-only ECOs (*Blonde-CFM specification*,
+section Spare cells and metal-only ECOs, with the ECO sections) was reviewed
+by reading its first text, the interface's register map and stall flag and
+the job's text, without the scripts, in seven cases: ECO 1's clamp in the lane
+farthest from its spares, the bound's registers across the configuration
+transfer, a spare flop before and after it is used, ECO 2's flag and its
+write-one-to-clear, hold at the fast corner through a spare, an antenna on a
+long ECO wire, and a leaf that holds spare flops. The rows below are its
+findings, and the Fix column says what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The first mix made each lane island of six equal kits, 102 logic
+       cells with six each of ``mux2``, ``xor2``, ``xnor2`` and
+       ``a22oi``. ECO 1 costs about 52 to 57 cells a lane before it is
+       mapped onto drive-1 types, so twice ECO 1 did not fit, and the
+       reserve for another change of ECO 1's size was not there.
+     - high
+     - Both ECOs' new cells of release 1.1 were mapped by ABC onto the
+       spare types and counted by region (ECO 1 236 cells, 48 to 59 a
+       lane; ECO 2 45). Each region now has its own count of each type,
+       twice the largest lane's share of ECO 1 in each lane.
+     - Floorplan check against the plan table; ECO reports of spares used
+       and left, development run r21
+   * - S2
+     - ECO 2's run counter and pending and the bound's staging bits end
+       port paths and must meet sign-off's port-register window of 300 ps
+       about the mean (release 1.1: 0.292 ns). The spares that they take
+       end no port path in the base, so nothing held their arrival there.
+     - high
+     - The own clock-tree check holds the input and register islands'
+       spare flops within 0.25 ns of the port registers' mean arrival at
+       each corner, from the base on.
+     - Own clock-tree check on the base, run r21; sign-off's port-register
+       skew on ``eco1`` and ``eco2``
+   * - S3
+     - Sign-off's crossing list and the stall flag's constraints name
+       ``u_stall.request_reg`` and ``u_stall.acknowledge_reg``, and the
+       transfer's qualified crossing ``u_xfer.copy_*``. On spares these
+       registers keep the spares' names, so the names match nothing.
+       Renaming a used spare is no way out: sign-off's ``frozen`` check
+       then counts it as removed and added.
+     - high
+     - The spares keep their names. The ECO script writes the map of
+       register to spare, names each used spare's output net after its
+       register, and writes the revision's constraints with the spares'
+       names.
+     - Sign-off's ``crossings``, ``sdc`` and ``frozen`` on ``eco1`` and
+       ``eco2``
+   * - S4
+     - Restitching the chains leaf by leaf would split an island's run of
+       spare flops, and a hold cell of scan shift between two spares would
+       leave a synchronizer's first stage driving more than the second.
+     - medium
+     - The restitch keeps each island's run of spare flops whole, as it
+       keeps a synchronizer's stages. Sign-off's crossing check does not
+       judge scan paths, which scan shift's case analysis holds.
+     - Floorplan check (spare chains) after the restitch
+   * - S5
+     - Only the register island had ``tiehi`` cells, while a flop without
+       a reset and a gate used as a smaller one need a constant 1.
+     - medium
+     - Every island and sparse point holds unloaded ``tiehi`` spares, and
+       the text gives the tie counts.
+     - Floorplan check (spare count)
+   * - S6
+     - ECO 2's ten registers had no island: six ``pclk`` flops against the
+       input island's four.
+     - medium
+     - The input island holds six ``pclk`` spares and the register island
+       sixteen ``pclk`` and twenty-four ``reg_clk`` spares. The ECO report
+       names the spare that each register takes.
+     - ECO 2's report, run r21
+   * - S7
+     - B's four nets and the shadows' load run about 2.6 to 3.2 mm from the
+       south strip round the array to the lanes, with few spare buffers on
+       the way.
+     - medium
+     - The ECO script places each new flop at the spare nearest its ideal
+       place, and the repair splits long nets with the nearest free
+       buffers, islands and sparse points included.
+     - ECO 1's report and sign-off's slew and capacitance on ``eco1``
+   * - S8
+     - The loop table scaled run r08 to an estimate of 76.5%, while release
+       1.1 measured 79.9%, and spares of drive 1 in an island cost more
+       than cells at their ideal place.
+     - medium
+     - The table gives the measured figures of runs r16 and r20, the
+       clamp's cells are assigned first and from their own lane's island,
+       and the floorplan check bounds each island within 150 um of its
+       anchor.
+     - ECO 1's loop report, run r21
+   * - S9
+     - Few delay cells stood near the register block's port endpoints, a
+       synchronizer's link can take none, and a removed cell's inputs,
+       once tied, make their nets faster.
+     - medium
+     - The register island holds eight delay cells and four ``buf_4``.
+       Removed cells are tied as the job requires, and hold is repaired
+       after the edit on extracted wires with free delay cells, then
+       buffers.
+     - Sign-off's hold at every corner on ``eco1`` and ``eco2``
+   * - S10
+     - A Metal5 wire over the array into a delay cell's input reaches an
+       antenna ratio of about 3,100 to 4,000 against 3,200, and no jumper
+       can rise above Metal5.
+     - medium
+     - Antennas are repaired by the router's jumpers first, then by a
+       spare buffer beside the gate. A wire that crosses the array never
+       ends on a delay cell.
+     - Sign-off's ``antenna`` on ``eco1`` and ``eco2``
+   * - S11
+     - Lone spare flops at the sparse points would take leaves of their
+       own, could become a head's latest flop with 12 ps left on the own
+       skew limit, and cost clock power.
+     - medium
+     - The sparse points hold no flop. Every spare flop stands in an
+       island among function flops, and the own clock-tree check counts
+       spare flops with the rest.
+     - Own clock-tree check, run r21
+   * - S12
+     - ECO 2 loads the ``in_valid`` and ``in_ready`` nets, the fetch
+       stream's paths with the least margin, and no cell may be resized.
+     - low
+     - Kept. Sign-off's setup on the fetch-stream paths judges it.
+     - Sign-off setup on ``eco2``
+   * - S13
+     - Cells that an ECO removes keep their function names, so a report
+       that reads region and type from spare names misses them.
+     - low
+     - The ECO report lists freed cells apart, by cell type and place.
+     - ECO reports, run r21
+   * - S14
+     - Spare flops hang on free clocks, so a register that must hold in a
+       stall needs a ``mux2`` feeding its output back.
+     - low
+     - Kept. None of ECO 1's and ECO 2's registers sits on a gated clock,
+       and sign-off's equivalence check judges a register that would.
+     - Sign-off ``equiv`` on ``eco1`` and ``eco2``
+   * - S15
+     - The text gave neither the 5% limit nor the spares' totals.
+     - low
+     - The specification gives the totals and the limit, and the floorplan
+       check prints count, area and leakage in continuous integration.
+     - Floorplan check (spare share)
+   * - S16
+     - The first islands table did not render.
+     - low
+     - Rewritten as the table of counts.
+     - A docutils build of the documents

@@ -686,8 +686,8 @@ a routed net that lost a trim's cell would keep a wire that no longer reaches
 its new load. Delay cells appear nowhere else in
 the tree.
 
-Leaves hold at most seven sinks, so that an ECO flop can join a leaf within
-the kit's fanout limit of 8, which binds clock nets too. Where the tree
+Leaves hold at most seven sinks, spare flops included, within the kit's
+fanout limit of 8, which binds clock nets too. Where the tree
 builder leaves a net with more than eight loads, its loads are split in
 groups of seven, each behind a buffer. A leaf whose flops stand more than
 200 um apart along x is cut there. The leaf's buffer keeps one part and each
@@ -738,11 +738,8 @@ After each mode the wires of every net whose pins moved or changed are removed,
 and the incremental global route, the detailed router and the antenna repair
 route them again. Fill comes after the closure stage.
 
-Each ECO stage ends with the same closure stage, in three rounds (functional
-mode, scan shift, functional mode again) on the ECO revision's constraints,
-with every cell that stood before a round locked in place, so that only the
-round's own cells move. The last round repairs what the rounds' own routing
-and antenna diodes left.
+An ECO revision is repaired by spare cells alone (section Spare cells and
+metal-only ECOs), and its fill is the base's.
 
 
 RTL freeze
@@ -778,21 +775,21 @@ ECO 2 alone to the base revision's database.
 ECO readiness
 -------------
 
-After netlist freeze the clock tree and macro placement stay fixed. Each ECO
-adds or moves at most 1% of the placed instances except fill and tap cells,
-counted on the routed base, and the cells that the ECO script adds in its
-repair count too. New flops join existing clock leaves and scan chains. The
-placement keeps free rows and spare leaf fanout near each lane's diffusion
-stage, near the input stage and near the register file.
+After netlist freeze the clock tree and macro placement stay fixed. Both ECOs
+can be approved after the base's front-end masks are made, so each is a change
+of the metal and via layers alone, built from spare cells that the base
+already holds (section Spare cells and metal-only ECOs). An ECO revision keeps
+every cell of the routed base, fill included, in its place and at its size,
+and adds, removes, resizes and moves no cell. Its wires and vias may change on
+Metal1 to Metal5 and Via1 to Via4, and the power grid, TopMetal1 and TopMetal2
+stay as they are. A new flop takes a spare flop that is already a sink of its
+clock's tree and a link of a scan chain.
 
 The input stage is placed freely. A box for it beside the fetch pins (run
 r11) met the port-register skew but cost 1.39 ns of setup on the control
 registers' paths through the advance logic, so the port skew is met by the
 clock tree instead: by the padded tree of release 1.0 (runs r13 and r14), and
-by the heads' trims of release 1.1 (section Clock tree and scan). The ECO script places every new
-flop beside the cells that it connects to and hangs it on the nearest clock leaf
-with a spare place, so a new flop on a fetch-stream path sits with the other
-port registers.
+by the heads' trims of release 1.1 (section Clock tree and scan).
 
 The base register map reserves both ECOs' bits, so neither ECO moves a field or
 maps a new address. ECO 1 widens GAIN to bits 11:0. ECO 2 adds a write decode
@@ -814,8 +811,141 @@ ECO 2    the stall flag in STATUS[2]     a run counter, pending, the flag, its
                                          decode, about 40 cells (estimate)
 =======  ==============================  ======================================
 
-Both costs are estimates until the ECO script reports its count against the
-routed base.
+In release 1.1, where each ECO placed new cells, ECO 1 added 251 logic
+cells, 12 flops and 33 repair buffers, and ECO 2 added 40 logic cells, 10
+flops and 6 repair buffers (ECO reports of run r20). These counts size the
+spares below.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The base holds spare cells that no function uses. Their inputs are tied low,
+their outputs are open, and each is named ``spare_<region>_<type>_<n>``, so that
+the ECO script and its report find a spare's region and type from its name.
+An ECO connects spares by new wires and vias, and a cell that the ECO takes
+out of the function stays in place, disconnected and tied, as a spare from
+then on. A spare is free while its output drives nothing and every input is
+on a tie net.
+
+Spare mix
+~~~~~~~~~
+
+The logic spares are the simple types onto which ABC maps any cone, all of
+drive 1: ``inv_1``, ``nand2_1``, ``nor2_1``, ``nand3_1``, ``a21oi_1``,
+``o21ai_1``, ``a22oi_1``, ``mux2_1``, ``xor2_1`` and ``xnor2_1``. The
+``buf_2`` and ``buf_4`` spares split long or heavily loaded nets, and the
+``dlygate4sd3_1`` spares repair hold. Spare ``tiehi`` cells drive nothing in
+the base and give a constant 1 where an ECO needs one, such as the reset pin
+of a flop without a reset. The spare flops are ``sg13g2_sdfrbpq_1``, the scan
+flop of every register in the design, and each belongs to ``pclk`` or
+``reg_clk``.
+
+The count is derived from both ECOs' new cells as ABC maps them onto the
+spare types, taken by the region of their endpoints. In release 1.1's
+patched netlists ECO 1 maps onto 236 such cells (48 to 59 a lane, 58 in the
+register block) and ECO 2 onto 45 (18 in the register block, the rest with
+the input stage). A lane island holds the largest lane's share of ECO 1
+twice, which leaves a reserve for another change of ECO 1's size in the lanes
+after both ECOs. The register block's and the input stage's islands hold
+ECO 1's and ECO 2's shares once. Each count is rounded up by about 15%, and a
+region that runs short takes spares from a neighbouring island or the sparse
+spread.
+
+============  =====  =====  =========  ======  =====  ======
+Cell          Each   Input  Registers  Output  South  Each
+              lane                                    sparse
+                                                      point
+============  =====  =====  =========  ======  =====  ======
+``inv_1``     36     9      6          3       6      1
+``nand2_1``   28     4      10         3       6      1
+``nor2_1``    20     11     12         2       4      1
+``nand3_1``   6      5      14         1       2
+``a21oi_1``   16     4      8          2       4      1
+``o21ai_1``   18     4      2          2       4      1
+``a22oi_1``   18     2      28         1       2
+``mux2_1``    10     2      14         1       2
+``xor2_1``    3      1      1          1       2
+``xnor2_1``   3      1      1          1       2
+``buf_2``     4      2      4          1       2      1
+``buf_4``     2      2      4          1       2      1
+delay cell    6      4      8          1       2      1
+``tiehi``     2      2      4          1       2      1
+``pclk``      3      6      16         2       6
+flops
+``reg_clk``                 24
+flops
+============  =====  =====  =========  ======  =====  ======
+
+This makes 1,094 spare cells, 175 in each lane, 156 in the register block, 59
+at the input stage, 23 at the output stage, 48 in the south strip and 9 at
+each of 12 sparse points. Every spare input, a flop's data input included, is
+tied by an ``sg13g2_tielo`` of its island, and each tie drives at most eight
+inputs (the kit's fanout limit) within 30 um. Spares and ties together must
+stay within 5% of the base's placed instances.
+
+Islands
+~~~~~~~
+
+The spares are placed after global placement, at the centre of the cells
+where late changes fall, so that an ECO's wires stay as short as those of
+the cells that it replaces. An island stands on a lattice of every second row
+and every twentieth site around its anchor, so that it adds about an eighth
+to the local cell area, and detailed placement then legalizes it with the
+rest. The anchors are the centres of each lane's error-diffusion stage, the
+input stage, the register block with the configuration transfer, the output
+stage, and the context and error memories' logic below the array. The sparse
+points are spread over the free core area, away from the islands and from
+each other, and hold no flop, so that no lone flop sets a head's latest
+arrival. The floorplan check holds the placed spares to the table above by
+type and region, checks every tie and its reach, and requires each island to
+lie within 150 um of its anchor.
+
+Spare flops in the tree and the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is connected before the tree is built. Its clock pin is on its
+clock's root net, so the tree builder takes it as a sink like any other flop
+and every leaf keeps its limit of seven sinks. Its reset pin is on its
+domain's reset, its scan enable on ``scan_en`` and its data input on a tie.
+Each island's spare flops of one clock form one run of consecutive links in a
+scan chain. Because an ECO flop takes a spare that is already a sink and a
+link, it needs no new sink and no new link, and the ECO script never picks a
+leaf. A synchronizer's two stages take two consecutive spares of one run, so
+that the first stage feeds only the second. An unused spare flop toggles its
+clock pin at every edge and holds 0, and its output reaches only the next
+link's scan input.
+
+The chains are stitched again after the tree is built. Each chain is walked
+leaf by leaf, so that consecutive flops mostly share a leaf, and scan shift at
+the fast corner needs fewer hold cells than with chains stitched at placement.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized as the base was, and the ECO script compares
+the patched netlist's cones with the routed base's. The cones that the base
+lacks are mapped again by ABC onto the spare types. Each new cell then takes
+the free spare of its type nearest its ideal place, the centre of the pins
+that it connects, with the cells of the lanes' error-diffusion loops assigned
+first. Each new register takes the nearest free spare flop of its clock. Its
+reset pin moves only when the register has another reset, and a register
+without a reset moves it to a tie high. A constant input goes to a tie
+within 30 um that drives fewer than eight inputs. The cells that the patch
+makes dead are disconnected, and their inputs are tied.
+
+Timing, hold, slew and capacitance are repaired on wires extracted for each
+corner, as sign-off extracts them, by wiring free spares into the paths. A
+free ``buf_2`` or ``buf_4`` splits a long or heavily loaded net, and a free
+delay cell or buffer in front of an endpoint repairs hold. No cell is added,
+moved or resized. An antenna on a long ECO wire is repaired by a jumper to a
+higher metal layer, which the global router places, because no diode can be
+added. Only the nets whose pins change are routed again, on Metal1 to Metal5,
+and the fill stays in place.
+
+ECO 2 is applied on the ``eco1`` revision's database, but both revisions are
+held to the routed base, so the revision that is handed over differs from the
+base in its metal and via layers alone. The ECO report lists the spares that
+each revision uses and those left free, by type and region.
 
 ECO 1, residual clamp
 ---------------------
@@ -837,36 +967,34 @@ the residual's 7 bits and the loop's operands keep their widths and offsets.
 
 B comes from GAIN[11:8] through the staging register, the transfer copy and
 the shadow register like every other field, and the shadow's reset value is 0.
-It therefore changes only between frames, at a load. The shadow sits with the
-other shadows in the south strip, so B's four nets run from it to the lanes'
-diffusion stages across the memory array and detour around one of its ends
-(section Macro rows). After placing the new cells, the ECO script repairs slew,
-capacitance and timing on global-route wires, which take that detour, and so
-buffers these nets.
+It therefore changes only between frames, at a load. The staging and copy
+bits take spare ``reg_clk`` flops of the register block's island, and the
+shadow bits take the spare ``pclk`` flops nearest the middle of their loads.
+Where B's four nets run from the south strip to the lanes' diffusion stages,
+they cross the memory array and detour around one of its ends (section Macro
+rows), and the repair splits them with spare buffers.
 
 The clamp lengthens the loop of every lane by a compare against ``4*B`` and a
 two-level select. The loop's share is the one defined in section The diffusion
-loop, the period less the slack. A figure without wires is not added to a
-routed one. Instead, the routed base loop is scaled by the growth that the
-clamp gave in the unit-by-unit mapping of run r01, without wires, where the
-loop went from 2.826 ns to 3.815 ns.
+loop, the period less the slack. The plan's estimate, the routed base loop of
+run r08 scaled by the clamp's growth in the unit-by-unit mapping of run r01,
+was 76.5%. The ECO script measures it on the extracted wires of the routed
+revision.
 
-=============================================================  =========  ======
-Loop at the slow corner, period less slack                     ns         Share
-=============================================================  =========  ======
-period                                                         8.695      100%
-mapping of run r01 without wires                               2.826      32.5%
-the same with the clamp                                        3.815      43.9%
-routed base, run r08                                           4.930      56.7%
-routed with the clamp, 4.930 x 3.815 / 2.826 (estimate)        6.655      76.5%
-slack left (estimate)                                          2.040      23.5%
-=============================================================  =========  ======
+=============================  ==========================  =======  =========
+Loop at the slow corner        Run                         Share    Slack
+=============================  ==========================  =======  =========
+base, release 1.1              r20, flow's report          49.5%    4.39 ns
+ECO 1 placed as new cells      r16 (release 1.0)           81.4%    1.614 ns
+ECO 1 placed as new cells      r20 (release 1.1)           79.9%    1.745 ns
+=============================  ==========================  =======  =========
 
-The estimate stands until the ECO 1 script on the routed base measures the
-loop. The ECO must place the clamp cells in the free rows beside each lane's
-residual register to keep their wires short. The 60% limit applies to the
-base revision only, and the ``eco1`` and ``eco2`` revisions must meet setup at
-the slow corner on this path like on every other.
+On spares, the clamp cells stand in each lane's island instead of beside the
+residual register, and every cell is of drive 1. A cell that ends 200 um from
+its neighbours costs about 0.4 ns at the slow corner, so the clamp's cells are
+assigned first and from their own lane's island, and the loop must keep its
+setup met at the slow corner in the ``eco1`` and ``eco2`` revisions. The 60%
+limit applies to the base revision only.
 
 ECO 2, stall flag
 -----------------
@@ -894,9 +1022,9 @@ r15, had a setup slack of -2.07 ns at its D pin on placement estimates. A stall
 edge is that level and ``in_ready`` high with ``in_valid`` low, one gate from
 the port into the run counter. The run counter and pending therefore end
 fetch-stream input paths like the input stage's registers, with the 4.135 ns of
-section Port budgets and the skew limit at port registers. The ECO script
-places them with the input stage beside the fetch pins, on the nearest clock
-leaf with a spare place (section ECO readiness).
+section Port budgets and the skew limit at port registers. They take spare
+flops of the input stage's island where their loads lie there (section Spare
+cells and metal-only ECOs).
 
 =====================  =======  ==============================================
 Register               Clock    Function

@@ -343,6 +343,28 @@ puts "cts: $gate_buffers clock gates back at their hubs, each with a buffer"
 # order of place, seven at a time, each group behind a buffer of its own.
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_8]
 set fanout_splits 0
+
+# Move loads behind a new buffer at their centre
+proc buffer_loads {net master name iterms} {
+  set block [$net getBlock]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set load_net [odb::dbNet_create $block clknet_$name]
+  $load_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -368,24 +390,8 @@ foreach net [$block getNets] {
     lappend ordered {*}[lsort -integer -index 0 [lrange $loads [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
   }
   for {set first 0} {$first < [llength $ordered]} {incr first 7} {
-    set group [lrange $ordered $first [expr {$first + 6}]]
     incr fanout_splits
-    set buffer [odb::dbInst_create $block $fanout_master clkbuf_fanout_$fanout_splits]
-    set group_net [odb::dbNet_create $block clknet_fanout_$fanout_splits]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $group_net
-    set x_sum 0
-    set y_sum 0
-    foreach load $group {
-      lassign $load x y iterm
-      incr x_sum $x
-      incr y_sum $y
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    buffer_loads $net $fanout_master fanout_$fanout_splits [lmap load [lrange $ordered $first [expr {$first + 6}]] {lindex $load 2}]
   }
   puts "cts: [$net getName] drove [llength $loads] loads, split in groups of seven"
 }
@@ -630,22 +636,7 @@ foreach net [$block getNets] {
     set far $north
   }
   incr split
-  set buffer [odb::dbInst_create $block $side_master clkbuf_side_$split]
-  set far_net [odb::dbNet_create $block clknet_side_$split]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far_net
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
-    incr x_sum $x
-    incr y_sum $y
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
-  $buffer setPlacementStatus PLACED
+  buffer_loads $net $side_master side_$split $far
 }
 puts "cts: split $split leaves across the array"
 

@@ -23,6 +23,7 @@ lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_placement_blockages = True
 lefdef.placement_blockage_layer = "PLACEMENT_BLK"
+lefdef.instance_property_name = "name"
 print(f"picture: reading {source}")
 design = kdb.Layout()
 design.read(source, options)
@@ -39,13 +40,31 @@ styles = [
     ("notch", 0xffffff, 0x808080, 0),
     ("TopMetal1", 0x30a050, 0x60c080, 1),
     ("pins", 0xe02020, 0xe02020, 0),
+    ("spares", 0xf0a000, 0xc07000, 0),
+    ("used spares", 0xd00000, 0x800000, 0),
 ]
 layers = {name: layout.layer(index + 1, 0, name) for index, (name, _, _, _) in enumerate(styles)}
 picture_top.shapes(layers["die"]).insert(top.bbox())
 
+# Read the spares that an ECO uses
+# PICTURE_USED names a file with one instance name a line.
+used = set()
+if os.environ.get("PICTURE_USED"):
+    with open(os.environ["PICTURE_USED"]) as names:
+        used = {line.strip() for line in names if line.strip()}
+    print(f"picture: {len(used)} used spares named in {os.environ['PICTURE_USED']}")
+
 # Draw cells and macros as their outlines
+# Spares are drawn larger than they are, so that single cells show.
 cells = 0
+spares = {"spares": 0, "used spares": 0}
 for instance in top.each_inst():
+    name = instance.property("name") or ""
+    if name in used or name.startswith("spare_"):
+        group = "used spares" if name in used else "spares"
+        picture_top.shapes(layers[group]).insert(instance.bbox().enlarged(3000, 3000))
+        spares[group] += 1
+        continue
     if instance.cell.name.startswith("RM_IHPSG13"):
         group = "macros"
     elif instance.cell.name.startswith(("sg13g2_fill", "sg13g2_decap")):
@@ -56,7 +75,7 @@ for instance in top.each_inst():
         continue
     picture_top.shapes(layers[group]).insert(instance.bbox())
     cells += group == "cells"
-print(f"picture: {cells} cells")
+print(f"picture: {cells} cells, {spares['spares']} free and {spares['used spares']} used spares")
 
 # Copy the notch, the straps and the pins
 for index in design.layer_indexes():

@@ -28,6 +28,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # pins and each lane's stages near each other.
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Insert and tie the spare cells
+source flow/spares.tcl
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 

@@ -81,9 +81,45 @@ dict for {name flop} $flops {
   dict set previous $follower $name
 }
 
-# Form segments from the runs
+# Keep each island's spare flops of one clock together
+# An island's spare flops of one clock form one run in location order, so
+# that an ECO can make a synchronizer of two neighbours in the chain. Each
+# sparse point's flop stands alone.
 set segments {}
 set placed {}
+set islands {}
+foreach name [lsort [dict keys $flops]] {
+  if {![regexp {^spare_([a-z0-9]+)_ff_([a-z_]+)_[0-9]+$} $name found region clock] || $region eq "sparse"} {
+    continue
+  }
+  dict lappend islands $region,$clock $name
+}
+dict for {island names} $islands {
+  set names [lsort -command {apply {{a b} {
+    expr {[dict get $::flops $a x] < [dict get $::flops $b x] ? -1 : 1}
+  }}} $names]
+  set segment [list [lindex $names 0]]
+  set names [lrange $names 1 end]
+  while {[llength $names]} {
+    set last [dict get $flops [lindex $segment end]]
+    set nearest [lindex $names 0]
+    foreach name $names {
+      set distance [expr {abs([dict get $flops $name x] - [dict get $last x]) + abs([dict get $flops $name y] - [dict get $last y])}]
+      if {$distance < abs([dict get $flops $nearest x] - [dict get $last x]) + abs([dict get $flops $nearest y] - [dict get $last y])} {
+        set nearest $name
+      }
+    }
+    lappend segment $nearest
+    set names [lsearch -all -inline -not -exact $names $nearest]
+  }
+  foreach name $segment {
+    dict set placed $name 1
+  }
+  lappend segments $segment
+  puts "scan_stitch: spare run $island of [llength $segment] flops"
+}
+
+# Form segments from the runs
 foreach name [lsort [dict keys $flops]] {
   if {[dict exists $previous $name] || [dict exists $placed $name]} {
     continue

@@ -1,6 +1,8 @@
 # Floorplan and scan check
 import argparse
 import csv
+import math
+import os
 import re
 import sys
 
@@ -19,12 +21,24 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 EMPTY_LAYER = "TopMetal2"
 CONTEXT_NAME = re.compile(r"u_context\W+g_bank\[(\d)\]\W+u_row_([ab])\W+u_sram$")
 ERROR_NAME = re.compile(r"u_error\W+g_bank\[(\d)\]\W+u_ram\W+u_sram$")
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_([a-z0-9_]+)_(\d+)$")
+SPARE_TIE_NAME = re.compile(r"^spare_tie_([a-z0-9]+)_(\d+)$")
+TIE_FANOUT = 8
+TIE_REACH_UM = 30.0
+ISLAND_REACH_UM = 150.0
+SPARSE_REACH_UM = 40.0
+SPARSE_SPACING_UM = 250.0
+SPARE_SHARE = 0.05
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("--scan", action="store_true", help="fail when the chains are not stitched")
 parser.add_argument("--pin-order", default="flow/pin_order.csv")
 parser.add_argument("--flow", default="flow")
+parser.add_argument("--spares", default="flow/spares.csv", help="the spare plan")
+parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+                    "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"),
+                    help="typical Liberty for the spares' leakage")
 arguments = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -299,6 +313,311 @@ else:
     report("scan chains", len(stitched) == SCAN_CHAINS and ends_match and chained == len(scan_flops),
            f"{len(stitched)} of {SCAN_CHAINS} chains, {chained} of {len(scan_flops)} scan flops, "
            f"lengths {lengths[0]} to {lengths[-1]}" + ("" if ends_match else ", a chain ends on another scan_out"))
+
+# Check the spare cells against their plan
+def read_plan(path):
+    tables, header, problems = [], None, []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return [], [], [f"cannot read {path}: {error}"]
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        if not line.strip():
+            header = None
+            continue
+        fields = line.strip().split(",")
+        if header is None:
+            header = fields
+            tables.append([])
+            continue
+        if len(fields) != len(header):
+            problems.append(f"line {number} unparsed")
+            continue
+        tables[-1].append(dict(zip(header, fields)))
+    if len(tables) != 2:
+        return [], [], problems + [f"{len(tables)} tables, not 2"]
+    regions, types = tables
+    for row in regions:
+        if not row.get("points", "").isdigit():
+            problems.append(f"region {row.get('region')} points '{row.get('points')}'")
+    for row in types:
+        if database.findMaster(row.get("cell", "")) is None:
+            problems.append(f"type {row.get('type')} has no cell {row.get('cell')}")
+        for region in regions:
+            if not row.get(region.get("region"), "").isdigit():
+                problems.append(f"type {row.get('type')} has no count for {region.get('region')}")
+    return regions, types, problems
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+# Follow a net back through buffers, and through clock gates when asked
+def root_net(net, through_gates=False):
+    for _ in range(40):
+        if net is None or net.getBTerms():
+            return net
+        driver = driver_of(net)
+        if driver is None:
+            return net
+        master = driver.getMaster().getName()
+        if master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate"):
+            net = driver.findITerm("A").getNet()
+        elif through_gates and driver.findITerm("GCLK") is not None:
+            net = driver.findITerm("CLK").getNet()
+        else:
+            return net
+    return net
+
+
+def pin_um(iterm):
+    found, x, y = iterm.getAvgXY()
+    if not found:
+        x, y = iterm.getInst().getLocation()
+    return x / dbu, y / dbu
+
+
+def clock_of(inst):
+    net = root_net(inst.findITerm("CLK").getNet(), through_gates=True)
+    return net.getName() if net is not None and net.getBTerms() else None
+
+
+def leakage_table(path, cells):
+    try:
+        text = open(path).read()
+    except OSError:
+        return None
+    table = {}
+    for cell in cells:
+        found = re.search(r'cell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)\s*\{(.*?)cell_leakage_power\s*:\s*([0-9.eE+-]+)',
+                          text, re.S)
+        if found is None:
+            return None
+        table[cell] = float(found.group(2))
+    unit = re.search(r'leakage_power_unit\s*:\s*"?1(\w+)"?', text)
+    return table, unit.group(1) if unit else "unknown unit"
+
+
+regions, types, plan_problems = read_plan(arguments.spares)
+report("spare plan", bool(regions) and bool(types) and not plan_problems,
+       f"{len(regions)} regions and {len(types)} cell types in {arguments.spares}"
+       + (f"; {plan_problems[:5]}" if plan_problems else ""))
+type_cells = {row["type"]: row["cell"] for row in types}
+region_names = [row["region"] for row in regions]
+spares = {}
+ties = []
+strays = []
+for inst in insts:
+    name = inst.getName()
+    tie_match = SPARE_TIE_NAME.match(name)
+    spare_match = SPARE_NAME.match(name)
+    if tie_match:
+        ties.append(inst)
+    elif spare_match and spare_match.group(1) in region_names and spare_match.group(2) in type_cells:
+        spares[inst] = (spare_match.group(1), spare_match.group(2), int(spare_match.group(3)))
+    elif name.startswith("spare_"):
+        strays.append(name)
+
+# Compare the counts by region and type
+planned_counts = {}
+for row in regions:
+    points = int(row["points"]) if row["points"].isdigit() else 0
+    for row_type in types:
+        count = points * int(row_type[row["region"]]) if row_type.get(row["region"], "").isdigit() else 0
+        if count:
+            planned_counts[(row["region"], row_type["type"])] = count
+found_counts = {}
+wrong_cell = []
+for inst, (region, spare_type, _) in spares.items():
+    found_counts[(region, spare_type)] = found_counts.get((region, spare_type), 0) + 1
+    if inst.getMaster().getName() != type_cells[spare_type]:
+        wrong_cell.append(f"{inst.getName()} is {inst.getMaster().getName()}")
+count_misses = [f"{region} {spare_type} {found_counts.get((region, spare_type), 0)} of {count}"
+                for (region, spare_type), count in sorted(planned_counts.items())
+                if found_counts.get((region, spare_type), 0) != count]
+count_misses += [f"{region} {spare_type} {count} not planned" for (region, spare_type), count in found_counts.items()
+                 if (region, spare_type) not in planned_counts]
+by_region = {}
+for (region, _), count in found_counts.items():
+    by_region[region] = by_region.get(region, 0) + count
+missing_regions = [name for name in region_names if not by_region.get(name)]
+report("spare count", bool(planned_counts) and not count_misses and not wrong_cell and not strays and not missing_regions,
+       f"{len(spares)} of {sum(planned_counts.values())} planned spares, "
+       + ", ".join(f"{name} {by_region.get(name, 0)}" for name in region_names)
+       + (f"; {count_misses[:6]}" if count_misses else "") + (f"; wrong cell {wrong_cell[:3]}" if wrong_cell else "")
+       + (f"; unparsed names {strays[:3]}" if strays else "")
+       + (f"; no spares in {missing_regions}" if missing_regions else ""))
+for region in region_names:
+    print("  " + region + ": " + ", ".join(f"{spare_type} {count}" for (name, spare_type), count
+                                             in sorted(found_counts.items()) if name == region), flush=True)
+
+# Check the tied inputs and the open outputs
+flop_types = {spare_type for spare_type in type_cells if spare_type.startswith("ff_")}
+untied = []
+tied_inputs = []
+open_problems = []
+for inst, (region, spare_type, _) in spares.items():
+    if spare_type in flop_types:
+        inputs = [inst.findITerm("D")]
+    else:
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None and len(iterm.getNet().getITerms()) > 1:
+                open_problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    for iterm in inputs:
+        net = iterm.getNet()
+        drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
+        if net is None or net.getBTerms() or len(drivers) != 1 \
+                or not drivers[0].getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+            untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        else:
+            tied_inputs.append(iterm)
+report("spare ties", bool(tied_inputs) and not untied,
+       f"{len(tied_inputs)} spare inputs on tie nets, {len(untied)} not" + (f": {untied[:5]}" if untied else ""))
+report("spare outputs", not open_problems,
+       f"outputs of {sum(1 for t in spares.values() if t[1] not in flop_types)} spare logic cells open"
+       + (f"; connected: {open_problems[:5]}" if open_problems else ""))
+
+# Check each tie's fanout and reach
+tie_problems = []
+worst_reach = 0.0
+for tie in ties:
+    output = next((iterm for iterm in tie.getITerms() if iterm.isOutputSignal()), None)
+    net = output.getNet() if output is not None else None
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+    if not loads or len(loads) > TIE_FANOUT:
+        tie_problems.append(f"{tie.getName()} drives {len(loads)}")
+    tie_x, tie_y = pin_um(output) if output is not None else (0, 0)
+    for load in loads:
+        load_x, load_y = pin_um(load)
+        reach = abs(load_x - tie_x) + abs(load_y - tie_y)
+        worst_reach = max(worst_reach, reach)
+        if reach > TIE_REACH_UM:
+            tie_problems.append(f"{tie.getName()} {reach:.1f} um from {load.getInst().getName()}")
+report("spare tie reach", bool(ties) and not tie_problems,
+       f"{len(ties)} ties, each driving 1 to {TIE_FANOUT} inputs, the farthest {worst_reach:.1f} um away "
+       f"(at most {TIE_REACH_UM:.0f}, pin to pin)" + (f"; {tie_problems[:5]}" if tie_problems else ""))
+
+# Check that repair left the spare logic and its ties alone
+loose = [inst.getName() for inst, spare in spares.items() if spare[1] not in flop_types and not inst.isDoNotTouch()]
+loose += [tie.getName() for tie in ties if not tie.isDoNotTouch()]
+loose += [iterm.getNet().getName() for iterm in tied_inputs if not iterm.getNet().isDoNotTouch()]
+report("spare dont_touch", not loose, "spare logic, ties and tie nets marked dont_touch"
+       + (f"; not {sorted(set(loose))[:5]}" if loose else ""))
+
+# Find the function's flops by clock and region
+function_flops = [inst for inst in cells if inst.findITerm("RESET_B") is not None and inst not in spares
+                  and inst.findITerm("CLK") is not None and inst.findITerm("CLK").getNet() is not None]
+flop_clock = {inst: clock_of(inst) for inst in function_flops}
+array_bottom = min(inst.getBBox().yMin() for inst in macros) if macros else 0
+anchors = {}
+region_flops = {}
+for row in regions:
+    if not row["anchor"]:
+        continue
+    pattern = re.compile(row["anchor"])
+    members = [inst for inst in cells if inst not in spares and pattern.search(inst.getName().replace("\\", ""))
+               and not (row["below_array"] == "yes" and inst.getLocation()[1] >= array_bottom)]
+    if members:
+        anchors[row["region"]] = (sum(inst.getLocation()[0] for inst in members) / len(members) / dbu,
+                                  sum(inst.getLocation()[1] for inst in members) / len(members) / dbu)
+    region_flops[row["region"]] = [inst for inst in members if inst in flop_clock]
+
+# Check the spare flops' clock, reset and scan enable
+pin_problems = []
+flop_count = 0
+scan_enable = root_net(block.findBTerm("scan_en").getNet()) if block.findBTerm("scan_en") else None
+for inst, (region, spare_type, _) in spares.items():
+    if spare_type not in flop_types:
+        continue
+    flop_count += 1
+    clock = spare_type[len("ff_"):]
+    peers = [flop for flop in region_flops.get(region, []) if flop_clock[flop] == clock] \
+        or [flop for flop in function_flops if flop_clock[flop] == clock]
+    clock_root = root_net(inst.findITerm("CLK").getNet())
+    if clock_root is None or [bterm.getName() for bterm in clock_root.getBTerms()] != [clock]:
+        pin_problems.append(f"{inst.getName()} CLK not on {clock} through buffers alone")
+    reset_roots = {root_net(flop.findITerm("RESET_B").getNet()).getName() for flop in peers}
+    reset = root_net(inst.findITerm("RESET_B").getNet())
+    if reset is None or reset.getName() not in reset_roots:
+        pin_problems.append(f"{inst.getName()} RESET_B on {reset.getName() if reset else 'nothing'}")
+    enable = root_net(inst.findITerm("SCE").getNet())
+    if enable is None or scan_enable is None or enable.getName() != scan_enable.getName():
+        pin_problems.append(f"{inst.getName()} SCE on {enable.getName() if enable else 'nothing'}")
+report("spare flop pins", flop_count > 0 and not pin_problems,
+       f"{flop_count} spare flops on their clock's port through buffers, their region's reset and scan_en"
+       + (f"; {pin_problems[:5]}" if pin_problems else ""))
+
+# Check the islands and the sparse points
+island_problems = []
+farthest = {}
+sparse_points = {}
+for inst, (region, spare_type, number) in spares.items():
+    x, y = (value / dbu for value in inst.getLocation())
+    if region in anchors:
+        distance = math.hypot(x - anchors[region][0], y - anchors[region][1])
+        farthest[region] = max(farthest.get(region, 0.0), distance)
+    elif any(row["region"] == region and row["anchor"] for row in regions):
+        island_problems.append(f"no anchor found for {region}")
+    else:
+        sparse_points.setdefault(number, []).append((x, y))
+island_problems += [f"{region} {distance:.0f} um" for region, distance in farthest.items() if distance > ISLAND_REACH_UM]
+centres = {number: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+           for number, points in sparse_points.items()}
+for number, points in sparse_points.items():
+    spread = max(math.hypot(p[0] - centres[number][0], p[1] - centres[number][1]) for p in points)
+    if spread > SPARSE_REACH_UM:
+        island_problems.append(f"sparse point {number} spreads {spread:.0f} um")
+closest = min((math.hypot(a[0] - b[0], a[1] - b[1]) for i, a in centres.items() for j, b in centres.items() if i < j),
+              default=float("inf"))
+if closest < SPARSE_SPACING_UM:
+    island_problems.append(f"two sparse points {closest:.0f} um apart")
+report("spare islands", bool(farthest) and not island_problems,
+       f"islands within {ISLAND_REACH_UM:.0f} um of their anchors (farthest {max(farthest.values(), default=0):.0f} um), "
+       f"{len(centres)} sparse points at least {closest:.0f} um apart" + (f"; {island_problems[:5]}" if island_problems else ""))
+
+# Check that each island's spare flops of one clock form one run of a chain
+if stitched:
+    runs = {}
+    for index, flops, _ in stitched:
+        for position, flop in enumerate(flops):
+            if flop in spares and spares[flop][0] in anchors:
+                runs.setdefault((spares[flop][0], spares[flop][1]), []).append((index, position))
+    broken = [f"{region} {spare_type}" for (region, spare_type), places in runs.items()
+              if len({index for index, _ in places}) != 1
+              or max(p for _, p in places) - min(p for _, p in places) != len(places) - 1]
+    report("spare chains", bool(runs) and not broken,
+           f"{len(runs)} island runs, each consecutive in one chain" + (f"; broken: {broken}" if broken else ""))
+else:
+    print("NOTE spare chains: not stitched; not judged", flush=True)
+
+# Check the spares' share of the placed instances
+placed_insts = [inst for inst in cells if not inst.getMaster().getName().startswith(physical)]
+spare_insts = list(spares) + ties
+spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spare_insts) / dbu / dbu
+leakage = leakage_table(arguments.liberty, sorted({inst.getMaster().getName() for inst in spare_insts}))
+if leakage is None:
+    leakage_text = f"leakage not read, no Liberty with these cells at {arguments.liberty}"
+else:
+    table, unit = leakage
+    leakage_text = f"leakage {sum(table[inst.getMaster().getName()] for inst in spare_insts) / 1e6:.3f} u{unit[1:] if unit.startswith('p') else unit} " \
+        if False else f"leakage {sum(table[inst.getMaster().getName()] for inst in spare_insts):.0f} {unit} at typical"
+share = len(spare_insts) / len(placed_insts) if placed_insts else 1.0
+report("spare share", bool(spare_insts) and share <= SPARE_SHARE,
+       f"{len(spares)} spares and {len(ties)} ties, {len(spare_insts)} of {len(placed_insts)} placed instances "
+       f"({100 * share:.2f}%, at most {100 * SPARE_SHARE:.0f}%), {spare_area:.0f} um2, {leakage_text}")
+for region in region_names:
+    members = [inst for inst, spare in spares.items() if spare[0] == region] + \
+        [tie for tie in ties if SPARE_TIE_NAME.match(tie.getName()).group(1) == region]
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members) / dbu / dbu
+    region_leakage = f", {sum(leakage[0][inst.getMaster().getName()] for inst in members):.0f} {leakage[1]}" if leakage else ""
+    print(f"  {region}: {len(members)} cells with ties, {area:.0f} um2{region_leakage}", flush=True)
 
 # Check the routing layers in the database
 high_wires = set()

@@ -26,6 +26,12 @@ PCLK_SKEW_LIMIT = 0.45
 KINDS = ("flop", "gate", "memory")
 CELL_KINDS = ("buffers", "delay cells", "clock gates", "inverters", "others")
 REGIONS = ("north", "under the notch", "west channel", "south strip")
+# Spare flops that an ECO may make port registers, and their window about the
+# port registers' mean arrival, inside sign-off's 300 ps
+PORT_SPARES = re.compile(r"spare_(input|registers)_.*")
+PORT_SPARE_WINDOW = 0.25
+CASE_PORTS = re.compile(r"scan_(en|mode|in\[\d+\])$")
+DATA_PINS = ("D",)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb", help="a database with a clock tree")
@@ -36,6 +42,8 @@ parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--corner", choices=sorted(CORNERS), help="measure one corner in this session")
 parser.add_argument("--skew-limit", type=float, default=PCLK_SKEW_LIMIT, help="pclk skew over flops at slow, ns")
 parser.add_argument("--latency-limit", type=float, help="pclk insertion delay (latest flop) at slow, ns")
+parser.add_argument("--spare-window", type=float, default=PORT_SPARE_WINDOW,
+                    help="largest distance of a port spare's arrival from the port registers' mean, ns")
 parser.add_argument("--eco-flops", help="regular expression (full match) of an ECO revision's new flops, which may "
                     "take the place that each leaf keeps for them")
 arguments = parser.parse_args()
@@ -68,6 +76,42 @@ def driven_net(inst):
         if iterm.isOutputSignal() and iterm.getNet() is not None:
             return iterm.getNet(), f"{inst.getName()}/{iterm.getMTerm().getName()}"
     return None, None
+
+
+# Find the registers on port paths
+# Paths run from the data inputs through logic to a flop's D, and from a flop's
+# Q through logic to an output. Scan ports are held by case analysis.
+def port_registers(block, clock_ports):
+    def is_flop(inst):
+        return inst.findITerm("CLK") is not None and not is_gate(inst.getMaster())
+
+    # Trace through logic, forward from nets to flops' data pins or back to flops' outputs
+    def trace(nets, forward):
+        found, seen = set(), set()
+        while nets:
+            net = nets.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if (iterm.isInputSignal() if forward else iterm.isOutputSignal()) is False or inst.getMaster().isBlock():
+                    continue
+                if is_flop(inst):
+                    if not forward or iterm.getMTerm().getName() in DATA_PINS:
+                        found.add(inst.getName())
+                    continue
+                if forward and is_gate(inst.getMaster()):
+                    continue
+                nets.extend(other.getNet() for other in inst.getITerms() if other.getNet() is not None
+                            and (other.isOutputSignal() if forward else other.isInputSignal()))
+        return found
+
+    ports = [bterm for bterm in block.getBTerms() if bterm.getNet() is not None
+             and not CASE_PORTS.match(bterm.getName()) and not bterm.getName().startswith("scan_out")]
+    inputs = [bterm.getNet() for bterm in ports if bterm.getIoType() == "INPUT" and bterm.getName() not in clock_ports]
+    outputs = [bterm.getNet() for bterm in ports if bterm.getIoType() == "OUTPUT"]
+    return trace(inputs, True) | trace(outputs, False)
 
 
 # Walk one clock's network from its port
@@ -221,6 +265,7 @@ def measure(corner):
     # Read the arrival at every sink and place each flop in its region
     timing = Timing(design)
     plan = floorplan(block)
+    registers = port_registers(block, set(clocks.values()))
     dbu = block.getDbUnitsPerMicron()
     result = {"corner": corner, "parasitics": source, "clocks": {}, "floorplan": plan}
     for clock, port in clocks.items():
@@ -228,6 +273,8 @@ def measure(corner):
         arrivals = {kind: [] for kind in KINDS}
         unmeasured = []
         flops = []
+        ports = []
+        spares = []
         for kind, iterm, gated in sinks:
             arrival = timing.getPinArrival(iterm, Timing.Rise, Timing.Max)
             if math.isfinite(arrival) and abs(arrival) < 1e-3:
@@ -239,10 +286,16 @@ def measure(corner):
                 box = iterm.getInst().getBBox()
                 place = region(plan, (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
                 flops.append([place, gated, arrival * 1e9, design.getITermName(iterm).replace("\\", "")])
+            if kind == "flop":
+                name = iterm.getInst().getName()
+                if name in registers:
+                    ports.append(arrival * 1e9)
+                if PORT_SPARES.fullmatch(name):
+                    spares.append([name, arrival * 1e9])
         bare = [net["net"] for net in nets if net["sinks"] and net["driver"] in unannotated]
         result["clocks"][clock] = {"port": port, "arrivals": arrivals, "unmeasured": unmeasured,
                                    "nets": nets, "others": others, "unannotated": bare, "tree": tree,
-                                   "flops": flops}
+                                   "flops": flops, "port_registers": ports, "port_spares": spares}
         print(f"clock_tree: {corner}, {clock} from port {port}, {len(sinks)} sinks on {len(nets)} nets", flush=True)
     return result
 
@@ -393,6 +446,22 @@ if arguments.latency_limit is not None:
     else:
         report("slow pclk insertion", latest[2] <= arguments.latency_limit,
                f"latest flop at {latest[2]:.3f} ns, {latest[3]} (at most {arguments.latency_limit:.3f} ns)")
+
+# Hold the spares that may become port registers near the port registers' mean
+for corner, result in measured.items():
+    for clock, data in result["clocks"].items():
+        ports, spares = data.get("port_registers", []), data.get("port_spares", [])
+        if not spares:
+            continue
+        if not ports:
+            report(f"{corner} {clock} port spares", False, f"{len(spares)} port spares but no port register found")
+            continue
+        mean = sum(ports) / len(ports)
+        farthest = max(spares, key=lambda spare: abs(spare[1] - mean))
+        distance = abs(farthest[1] - mean)
+        report(f"{corner} {clock} port spares", distance <= arguments.spare_window,
+               f"{len(spares)} spares within {distance:.3f} ns of the mean {mean:.3f} ns of {len(ports)} port registers, "
+               f"the farthest {farthest[0]} (at most {arguments.spare_window:.3f} ns)")
 
 # Place every flop in a region
 for corner, result in measured.items():

@@ -12,17 +12,18 @@ outline that leaves the north-east corner to the waveform engine's memory.
 
 ## Status
 
-**Release 1.1 is commit 551daa6 (tag `v1.1`).** From a clone of commit 4b589fa
+**Release 1.1 is commit 551daa6.** From a clone of commit 4b589fa
 with an empty build folder, one `make -j3 -k signoff THREADS=8
 SIGNOFF_ARGS=--record` built the base revision, both ECO revisions and the
 views in 126 minutes; each revision's own checks passed and its whole `signoff
 run` ended `SIGNOFF PASS`, and `make -j3 release` then passed on each revision
 in the same clone (run r20, [runs/r20](runs/r20-release.rst), figures in
-[runs/signoff.csv](runs/signoff.csv) as that run recorded them). The tagged
+[runs/signoff.csv](runs/signoff.csv) as that run recorded them). The release
 commit adds to 4b589fa only the recorded `runs/signoff.csv`, the run records
 and the documents; no stage input differs, and `make release` at 551daa6, on
-the same build folder, passed on each revision again. Release 1.0 (commit e0d4a6a, tag
-`v1.0`, run r16) stays buildable from its commit.
+the same build folder, passed on each revision again. Release 1.0 (commit e0d4a6a, run r16) stays buildable from its commit.
+The repository holds no tags, so a release is named by its commit; `git tag
+v1.1 551daa6` and `git tag v1.0 e0d4a6a` make the tags in a clone.
 
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
 RTL freeze). The block is built in three revisions: `base` (the frozen RTL),

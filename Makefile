@@ -40,11 +40,13 @@ $(STAMPS)/synth-timing: $(NETLIST) flow/synth_timing.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/macros.py flow/pins.py flow/pin_order.csv FORCE ; $(stamp)
 $(STAMPS)/scan: $(FLOW_BUILD)/1_floorplan.odb flow/scan_replace.tcl FORCE ; $(stamp)
 $(STAMPS)/pdn: $(FLOW_BUILD)/1_scan.odb flow/pdn.tcl FORCE ; $(stamp)
-$(STAMPS)/place: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/spares.csv flow/scan_stitch.tcl $(SDC) FORCE ; $(stamp)
+$(STAMPS)/place: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/spares.csv flow/scan_stitch.tcl \
+  flow/scan_procs.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/groute: $(FLOW_BUILD)/3_place.odb flow/groute.tcl FORCE ; $(stamp)
 $(STAMPS)/timing: $(FLOW_BUILD)/3_place.odb flow/report_timing.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/tree: $(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/cts.tcl $(SDC) FORCE ; $(stamp)
-$(STAMPS)/cts: $(FLOW_BUILD)/5_0_tree.odb flow/corners.tcl flow/balance.tcl flow/clock_trim.tcl flow/cts_repair.tcl \
+$(STAMPS)/restitch: $(FLOW_BUILD)/5_0_tree.odb flow/scan_restitch.tcl flow/scan_procs.tcl FORCE ; $(stamp)
+$(STAMPS)/cts: $(FLOW_BUILD)/5_0_scan.odb flow/corners.tcl flow/balance.tcl flow/clock_trim.tcl flow/cts_repair.tcl \
   flow/shift_hold.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl flow/report_timing.tcl flow/route_eco.tcl \
   flow/post_route.tcl flow/clock_trim.tcl $(SDC) FORCE ; $(stamp)
@@ -118,8 +120,9 @@ $(FLOW_BUILD)/4_groute.odb: $(STAMPS)/groute
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/4_groute.log flow/groute.tcl
 
 # Clock tree, routing and the final layout
-# The tree is built, then balanced and repaired with the functional SDC, then
-# hold is repaired in scan shift in a session of its own.
+# The tree is built, the scan chains are stitched again leaf by leaf on it,
+# then the tree is balanced and repaired with the functional SDC, and hold is
+# repaired in scan shift in a session of its own.
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 closure: $(FLOW_BUILD)/6_closed.odb
@@ -129,6 +132,10 @@ gds: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/5_0_tree.odb: $(STAMPS)/tree
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_0_tree.log flow/cts.tcl
+
+$(FLOW_BUILD)/5_0_scan.odb: $(STAMPS)/restitch
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_0_restitch.log flow/scan_restitch.tcl
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -314,15 +321,12 @@ check-scan: $(REVISION_FLOW)/6_final.odb
 check-x:
 	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck $(REVISION_RTL)
 
-# An ECO revision's new flops may take the place that each leaf keeps for them.
-ECO_FLOPS_base :=
-ECO_FLOPS_eco1 := u_(regs|xfer)\.(copy_)?gain\[(8|9|10|11)\]_reg
-ECO_FLOPS_eco2 := $(ECO_FLOPS_eco1)|u_stall\..*
-REVISION_SDC := $(if $(filter base,$(REVISION)),constraints,$(BUILD)/$(REVISION)/src/constraints)/blonde_cfm_func.sdc
+# An ECO revision's constraints name the spares that its new registers took.
+REVISION_SDC := $(if $(filter base,$(REVISION)),constraints,$(BUILD)/$(REVISION)/flow/constraints)/blonde_cfm_func.sdc
 
 check-clock: $(REVISION_FLOW)/6_final.odb
 	openroad -python -no_splash -exit scripts/clock_tree.py $< --build $(CHECKS_BUILD)/clock --threads $(THREADS) \
-	  --sdc $(REVISION_SDC) --latency-limit 2.5 $(if $(ECO_FLOPS_$(REVISION)),--eco-flops '$(ECO_FLOPS_$(REVISION))')
+	  --sdc $(REVISION_SDC) --latency-limit 2.5
 
 check-tm2: $(REVISION_FLOW)/6_final.gds
 	@mkdir -p $(CHECKS_BUILD)/tm2

@@ -573,9 +573,11 @@ column says. Row T14 was found by run r18, not by the review.
        does not look at the array, so a flop near the array's edge could
        take a leaf on its other side.
      - low
-     - Not changed. The new flops of ECO 1 and ECO 2 sit 600 um or more
-       from the array and hang on free or ``reg_clk`` leaves.
-     - Listed weakness; the ECO logs of run r18 name each leaf
+     - Not changed in release 1.1. From release 1.2 on, a new flop takes a
+       spare flop that the tree already holds as a sink, so the ECO script
+       picks no leaf.
+     - Sign-off's ``frozen`` check with ``clock_tree`` on ``eco1`` and
+       ``eco2``
    * - T8
      - A split net that drives only gates, or a trim's last net, passed
        the ECO script's test for a leaf, and a flop hung there would be
@@ -588,9 +590,12 @@ column says. Row T14 was found by run r18, not by the review.
        link from an early to a late leaf needs hold cells in scan shift at
        the fast corner.
      - medium
-     - Not changed. Shift hold is repaired at the tree stage and in the
-       closure stage, and its cells count against the target.
-     - Hold-cell count and sign-off shift hold, run r18
+     - Not changed in release 1.1. From release 1.2 on, the chains are
+       stitched again after the tree is built, walked leaf by leaf. On
+       release 1.1's tree this cut the links that change leaf from 3,543
+       to 1,560 and the scan wire from 825,376 um to 760,810 um, and no
+       shift hold cell stands on a chain link any more.
+     - Scan shift check (``scripts/scan_shift.py``), sign-off shift hold
    * - T10
      - The ``pclk`` port registers hang on several free heads, and the
        text gave no rule for their skew (0.5 ns, checked by sign-off).

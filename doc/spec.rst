@@ -843,40 +843,41 @@ flop of every register in the design, and each belongs to ``pclk`` or
 The count is derived from both ECOs' new cells as ABC maps them onto the
 spare types, taken by the region of their endpoints. In release 1.1's
 patched netlists ECO 1 maps onto 236 such cells (48 to 59 a lane, 58 in the
-register block) and ECO 2 onto 45 (18 in the register block, the rest with
-the input stage). A lane island holds the largest lane's share of ECO 1
-twice, which leaves a reserve for another change of ECO 1's size in the lanes
-after both ECOs. The register block's and the input stage's islands hold
-ECO 1's and ECO 2's shares once. Each count is rounded up by about 15%, and a
-region that runs short takes spares from a neighbouring island or the sparse
-spread.
+register block) and ECO 2 onto 45 (18 in the register block's flag and
+write decode, 28 in the stall flag's counter beside it in the south strip).
+A lane island holds the largest lane's share of ECO 1 twice, with about 15%
+more, which leaves a reserve for another change of ECO 1's size in the lanes
+after both ECOs. The register block's island holds ECO 1's and ECO 2's cells
+of the south strip once, with about 25% more, because ECO 1 used its first
+island's inverters and ``nor2`` cells up in run r21. A region that runs short
+takes spares from a neighbouring island or the sparse spread.
 
 ============  =====  =====  =========  ======  =====  ======
 Cell          Each   Input  Registers  Output  South  Each
               lane                                    sparse
                                                       point
 ============  =====  =====  =========  ======  =====  ======
-``inv_1``     36     9      6          3       6      1
-``nand2_1``   28     4      10         3       6      1
-``nor2_1``    20     11     12         2       4      1
-``nand3_1``   6      5      14         1       2
-``a21oi_1``   16     4      8          2       4      1
-``o21ai_1``   18     4      2          2       4      1
-``a22oi_1``   18     2      28         1       2
-``mux2_1``    10     2      14         1       2
+``inv_1``     36     4      20         3       6      1
+``nand2_1``   28     4      16         3       6      1
+``nor2_1``    20     4      30         2       4      1
+``nand3_1``   6      2      16         1       2
+``a21oi_1``   16     3      12         2       4      1
+``o21ai_1``   18     3      4          2       4      1
+``a22oi_1``   18     2      30         1       2
+``mux2_1``    10     2      15         1       2
 ``xor2_1``    3      1      1          1       2
 ``xnor2_1``   3      1      1          1       2
-``buf_2``     4      2      4          1       2      1
-``buf_4``     2      2      4          1       2      1
+``buf_2``     4      2      6          1       2      1
+``buf_4``     2      2      6          1       2      1
 delay cell    6      4      8          1       2      1
-``tiehi``     2      2      4          1       2      1
+``tiehi``     2      2      6          1       2      1
 ``pclk``      3      6      16         2       6
 flops
 ``reg_clk``                 24
 flops
 ============  =====  =====  =========  ======  =====  ======
 
-This makes 1,094 spare cells, 175 in each lane, 156 in the register block, 59
+This makes 1,132 spare cells, 175 in each lane, 211 in the register block, 42
 at the input stage, 23 at the output stage, 48 in the south strip and 9 at
 each of 12 sparse points. Every spare input, a flop's data input included, is
 tied by an ``sg13g2_tielo`` of its island, and each tie drives at most eight

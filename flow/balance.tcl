@@ -4,10 +4,10 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/f
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set_thread_count $threads
 
-# Read both corners and the database with the built tree
+# Read both corners and the database with the built tree and its chains
 source flow/corners.tcl
 source flow/clock_trim.tcl
-read_db $build/5_0_tree.odb
+read_db $build/5_0_scan.odb
 read_sdc constraints/blonde_cfm_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

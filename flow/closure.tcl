@@ -109,9 +109,11 @@ if {$mode eq "func"} {
 # The repair rounds after routing read nominal wires. In run r17 the second
 # round buffered the advance enable's net to the lanes' gates with weak
 # buffers over long wires, and sign-off read its gating check at -0.84 ns
-# while the flow's nominal report read it met.
+# while the flow's nominal report read it met. The margin leaves room for an
+# ECO's extra loads on the fetch-stream paths, where no cell may be resized
+# later (run r21 ended at +0.019 ns on in_first with a margin of 0.02 ns).
 if {$mode eq "func" && [info exists ::env(CLOSURE_SETUP)]} {
-  repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.06 -skip_buffer_removal
   puts [format "closure: setup wns %.3f after its repair" [worst_slack -corner slow -max]]
 }
 repair_timing -hold -hold_margin 0.03

@@ -5,33 +5,7 @@ set stitch_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "
 set stitch_block [ord::get_db_block]
 set dbu [$stitch_block getDbUnitsPerMicron]
 
-# Follow a clock net back through gates and buffers to its port
-proc clock_port {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "clock net [$net getName] has no driver"
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      error "clock net [$net getName] is driven by [$driver getName], which is no gate or buffer"
-    }
-    set net [$input getNet]
-  }
-}
+source flow/scan_procs.tcl
 
 # Collect the scan flops by clock
 set flops {}
@@ -246,16 +220,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set source [port_net $stitch_block "scan_in\[$chain\]"]
   set position 0
   foreach name $order {
-    set inst [dict get $flops $name inst]
-    set scan_input [$inst findITerm SCD]
-    $scan_input disconnect
-    $scan_input connect $source
-    set output [$inst findITerm Q]
-    set source [$output getNet]
-    if {$source eq "NULL"} {
-      set source [odb::dbNet_create $stitch_block "${name}_scan"]
-      $output connect $source
-    }
+    set source [link_scan $stitch_block [dict get $flops $name inst] $source]
     puts $record "$chain,$position,[string map {\\ {}} $name],[dict get $flops $name clock]"
     incr position
   }

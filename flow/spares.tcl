@@ -158,6 +158,20 @@ proc take_points {x y spans} {
   return $taken
 }
 
+# Connect a cell's supply pins
+# Later stages connect supplies with global_connect, which cannot reach a
+# dont_touch cell, so each spare is connected here, as it is made.
+set supply_nets [dict create POWER [$spare_block findNet VDD] GROUND [$spare_block findNet VSS]]
+proc connect_supply {inst} {
+  global supply_nets
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {[dict exists $supply_nets $kind]} {
+      $iterm connect [dict get $supply_nets $kind]
+    }
+  }
+}
+
 # Place a cell at a lattice point in its row's orientation
 proc place_spare {inst point} {
   global rows
@@ -367,6 +381,7 @@ foreach region $regions {
       dict incr number $type
       set inst [odb::dbInst_create $spare_block $master spare_${name}_${type}_[expr {[dict get $number $type] - 1}]]
       place_spare $inst $spot
+      connect_supply $inst
       incr spare_count
       if {$clock ne ""} {
         [$inst findITerm CLK] connect [[$spare_block findBTerm $clock] getNet]
@@ -448,6 +463,7 @@ foreach region $regions {
         }
       }
       place_spare $tie [list $tie_x $tie_y]
+      connect_supply $tie
       $tie setDoNotTouch 1
       $net setDoNotTouch 1
       incr tie_count

@@ -511,6 +511,18 @@ loose += [iterm.getNet().getName() for iterm in tied_inputs if not iterm.getNet(
 report("spare dont_touch", not loose, "spare logic, ties and tie nets marked dont_touch"
        + (f"; not {sorted(set(loose))[:5]}" if loose else ""))
 
+# Check the spares' supply pins
+# A dont_touch cell is out of reach of later global connections.
+unsupplied = []
+for inst in list(spares) + ties:
+    for iterm in inst.getITerms():
+        kind = iterm.getMTerm().getSigType()
+        wanted = {"POWER": "VDD", "GROUND": "VSS"}.get(kind)
+        if wanted and (iterm.getNet() is None or iterm.getNet().getName() != wanted):
+            unsupplied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+report("spare supplies", not unsupplied, f"supply pins of {len(spares) + len(ties)} spares and ties on VDD and VSS"
+       + (f"; {len(unsupplied)} not, such as {unsupplied[:3]}" if unsupplied else ""))
+
 # Find the function's flops by clock and region
 function_flops = [inst for inst in cells if inst.findITerm("RESET_B") is not None and inst not in spares
                   and inst.findITerm("CLK") is not None and inst.findITerm("CLK").getNet() is not None]

@@ -186,7 +186,8 @@ print(f"clock_power: {len(nets)} driven nets in the SPEF", flush=True)
 # the wire and the load pins in proportion to their capacitance.
 rows = {part: {"cells": 0, "internal": 0.0, "switching": 0.0, "wire": 0.0, "leakage": 0.0, "total": 0.0}
         for part in PARTS}
-pin_shares = {"tree inputs": 0.0, "flop clock pins": 0.0, "macro clock pins": 0.0, "other pins": 0.0}
+pin_shares = {"tree inputs": 0.0, "flop clock pins": 0.0, "spare flop clock pins": 0.0, "macro clock pins": 0.0,
+              "other pins": 0.0}
 for name in sorted(clock_drivers):
     if name not in instances:
         stop(f"clock driver {name} is not in power/instances.tsv")
@@ -208,6 +209,8 @@ for name in sorted(clock_drivers):
             stop(f"no capacitance of {load_cell}/{pin} in the libraries")
         if load in clock_drivers:
             kind = "tree inputs"
+        elif load in registers and load_cell.startswith("sg13g2_") and load.startswith("spare_"):
+            kind = "spare flop clock pins"
         elif load in registers and load_cell.startswith("sg13g2_"):
             kind = "flop clock pins"
         elif load in registers:
@@ -243,6 +246,16 @@ print()
 print("Power in mW at sign-off's power corner. Padding buffers are the sg13g2_buf_* cells named clkpad_*, "
       "delay cells are sg13g2_dlygate*.")
 print("Switching into the load pins, mW: " + ", ".join(f"{kind} {value:.3f}" for kind, value in pin_shares.items()))
+
+# Give the spares' own share
+# A spare's power is its own row of the table. Its share of the clock network
+# is the switching into the spare flops' clock pins.
+spares = [values for name, values in instances.items() if name.startswith("spare_")]
+spare_flops = [instances[name] for name in registers if name.startswith("spare_") and name in instances]
+print(f"Spares: {len(spares)} instances, {sum(values[4] for values in spares):.3f} mW in all "
+      f"({len(spare_flops)} flops {sum(values[4] for values in spare_flops):.3f} mW, leakage "
+      f"{sum(values[3] for values in spares):.4f} mW); of the clock network "
+      f"{pin_shares['spare flop clock pins']:.3f} mW into their clock pins")
 print()
 
 # Compare with sign-off's figures

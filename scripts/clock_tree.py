@@ -19,7 +19,7 @@ CORNERS = {
 }
 MEMORIES = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist")
 FANOUT_LIMIT = 8
-LEAF_FLOP_RESERVE = 7
+LEAF_SINKS = 7
 # pclk skew over flops at the slow corner, held near the 0.36 ns that run r17 reached
 # (the specification's aim is 0.5 ns; release 1.0 had 1.18 ns)
 PCLK_SKEW_LIMIT = 0.45
@@ -44,8 +44,6 @@ parser.add_argument("--skew-limit", type=float, default=PCLK_SKEW_LIMIT, help="p
 parser.add_argument("--latency-limit", type=float, help="pclk insertion delay (latest flop) at slow, ns")
 parser.add_argument("--spare-window", type=float, default=PORT_SPARE_WINDOW,
                     help="largest distance of a port spare's arrival from the port registers' mean, ns")
-parser.add_argument("--eco-flops", help="regular expression (full match) of an ECO revision's new flops, which may "
-                    "take the place that each leaf keeps for them")
 arguments = parser.parse_args()
 build = Path(arguments.build)
 
@@ -468,7 +466,7 @@ for corner, result in measured.items():
     if result["floorplan"] is None:
         report(f"{corner} regions", False, "no macro array or no notch found in the rows")
 
-# Check the fanout of every clock net and the leaves' reserve
+# Check the fanout of every clock net and the leaves' sinks
 # The nets are the same at both corners, so the first session's are judged.
 if measured:
     result = next(iter(measured.values()))
@@ -479,20 +477,15 @@ if measured:
         report(f"{clock} fanout", not over,
                f"{len(nets)} clock nets, the largest {widest['sinks']} sinks on {widest['net']}"
                + (f", {len(over)} over {FANOUT_LIMIT}, such as {over[0]['net']} with {over[0]['sinks']}" if over else ""))
-        # Each leaf keeps a place for an ECO's register: at most LEAF_FLOP_RESERVE of
-        # the base's flops, so that an ECO revision's new flops may fill it.
+        # Each leaf holds at most LEAF_SINKS flops, spare flops included
         leaves = [net for net in nets if net["flops"]]
-        eco = re.compile(arguments.eco_flops) if arguments.eco_flops else None
-        for net in leaves:
-            net["base_flops"] = sum(1 for flop in net["flop_names"] if not (eco and eco.fullmatch(flop)))
-        fullest = max(leaves, key=lambda net: net["base_flops"]) if leaves else None
-        crowded = [net for net in leaves if net["base_flops"] > LEAF_FLOP_RESERVE]
-        eco_count = sum(net["flops"] - net["base_flops"] for net in leaves)
-        report(f"{clock} leaf reserve", not crowded,
-               f"{len(leaves)} leaves, the fullest with {fullest['base_flops'] if fullest else 0} of the base's flops "
-               f"({fullest['driver'] if fullest else 'none'}), {len(crowded)} over the ECO reserve of "
-               f"{LEAF_FLOP_RESERVE} flops a leaf" + (f", such as {crowded[0]['driver']}" if crowded else "")
-               + (f"; {eco_count} ECO flops matched" if eco else ""))
+        fullest = max(leaves, key=lambda net: net["flops"]) if leaves else None
+        crowded = [net for net in leaves if net["flops"] > LEAF_SINKS]
+        spares = sum(1 for net in leaves for flop in net["flop_names"] if flop.startswith("spare_"))
+        report(f"{clock} leaf sinks", bool(leaves) and not crowded,
+               f"{len(leaves)} leaves, the fullest with {fullest['flops'] if fullest else 0} flops "
+               f"({fullest['driver'] if fullest else 'none'}), {len(crowded)} over {LEAF_SINKS}"
+               + (f", such as {crowded[0]['driver']}" if crowded else "") + f"; {spares} spare flops on leaves")
 
 failed = len(checks) - sum(checks)
 print(f"{sum(checks)} passed, {failed} failed", flush=True)

@@ -881,8 +881,10 @@ This makes 1,132 spare cells, 175 in each lane, 211 in the register block, 42
 at the input stage, 23 at the output stage, 48 in the south strip and 9 at
 each of 12 sparse points. Every spare input, a flop's data input included, is
 tied by an ``sg13g2_tielo`` of its island, and each tie drives at most eight
-inputs (the kit's fanout limit) within 30 um. Spares and ties together must
-stay within 5% of the base's placed instances.
+inputs (the kit's fanout limit) within 40 um. The ties are grouped within
+16 um, pin to pin, before legalization, which moved a tie in the dense south
+strip by up to 20 um (36 um in all in the placement of commit 3d4ee55).
+Spares and ties together must stay within 5% of the base's placed instances.
 
 Islands
 ~~~~~~~

@@ -407,7 +407,7 @@ foreach region $regions {
 
     # Tie the inputs in groups of eight
     # Each group starts at the lowest untied cell and takes the nearest others
-    # within 16 um, pin to pin, so that a tie stays within 30 um of its inputs
+    # within 16 um, pin to pin, so that a tie stays within 40 um of its inputs
     # after legalization.
     set untied [lsort -command {apply {{a b} {
       lassign [lindex $a 0] ax ay

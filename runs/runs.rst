@@ -311,3 +311,14 @@ by one). An empty cell means that the stage was not reached.
      - 39,810
      - 769,554
      - `r20 <r20-release.rst>`_
+   * - r21 base
+     - copy of the tree before 7531ab7
+     - development run with spares: flow, closure stage, sign-off (grid, IR and record failed)
+     - +0.019
+     - 0.0
+     - +0.237 / +0.049
+     - 0
+     - 0
+     - 41,048
+     - 782,890
+     - `r21 <r21-spares.rst>`_

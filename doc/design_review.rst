@@ -670,8 +670,8 @@ findings, and the Fix column says what changed.
        spare types and counted by region (ECO 1 236 cells, 48 to 59 a
        lane; ECO 2 45). Each region now has its own count of each type,
        twice the largest lane's share of ECO 1 in each lane.
-     - Floorplan check against the plan table; ECO reports of spares used
-       and left, development run r21
+     - Floorplan check against the plan table; the apply stage's report of
+       spares used and left for ECO 1, runs r21 and r22
    * - S2
      - ECO 2's run counter and pending and the bound's staging bits end
        port paths and must meet sign-off's port-register window of 300 ps
@@ -681,8 +681,9 @@ findings, and the Fix column says what changed.
      - The own clock-tree check holds the input and register islands'
        spare flops within 0.25 ns of the port registers' mean arrival at
        each corner, from the base on.
-     - Own clock-tree check on the base, run r21; sign-off's port-register
-       skew on ``eco1`` and ``eco2``
+     - Own clock-tree check on the bases of runs r21 and r22, seen to fail
+       with a window of 0.2 ns; planned: sign-off's port-register skew on
+       ``eco1`` and ``eco2``
    * - S3
      - Sign-off's crossing list and the stall flag's constraints name
        ``u_stall.request_reg`` and ``u_stall.acknowledge_reg``, and the
@@ -695,8 +696,9 @@ findings, and the Fix column says what changed.
        register to spare, names each used spare's output net after its
        register, and writes the revision's constraints with the spares'
        names.
-     - Sign-off's ``crossings``, ``sdc`` and ``frozen`` on ``eco1`` and
-       ``eco2``
+     - Planned: sign-off's ``crossings``, ``sdc`` and ``frozen`` on
+       ``eco1`` and ``eco2``; the renamed nets are in run r22's ECO 1 apply
+       stage
    * - S4
      - Restitching the chains leaf by leaf would split an island's run of
        spare flops, and a hold cell of scan shift between two spares would
@@ -720,7 +722,7 @@ findings, and the Fix column says what changed.
      - The input island holds six ``pclk`` spares and the register island
        sixteen ``pclk`` and twenty-four ``reg_clk`` spares. The ECO report
        names the spare that each register takes.
-     - ECO 2's report, run r21
+     - Planned: ECO 2's report, once ECO 1 routes on spares
    * - S7
      - B's four nets and the shadows' load run about 2.6 to 3.2 mm from the
        south strip round the array to the lanes, with few spare buffers on
@@ -729,7 +731,8 @@ findings, and the Fix column says what changed.
      - The ECO script places each new flop at the spare nearest its ideal
        place, and the repair splits long nets with the nearest free
        buffers, islands and sparse points included.
-     - ECO 1's report and sign-off's slew and capacitance on ``eco1``
+     - Planned: ECO 1's report and sign-off's slew and capacitance on
+       ``eco1``; run r22's route stage found the antenna limit first (S10)
    * - S8
      - The loop table scaled run r08 to an estimate of 76.5%, while release
        1.1 measured 79.9%, and spares of drive 1 in an island cost more
@@ -739,7 +742,7 @@ findings, and the Fix column says what changed.
        clamp's cells are assigned first and from their own lane's island,
        and the floorplan check bounds each island within 150 um of its
        anchor.
-     - ECO 1's loop report, run r21
+     - Planned: ECO 1's loop report on spares (run r22 stopped before it)
    * - S9
      - Few delay cells stood near the register block's port endpoints, a
        synchronizer's link can take none, and a removed cell's inputs,
@@ -755,10 +758,15 @@ findings, and the Fix column says what changed.
        antenna ratio of about 3,100 to 4,000 against 3,200, and no jumper
        can rise above Metal5.
      - medium
-     - Antennas are repaired by the router's jumpers first, then by a
-       spare buffer beside the gate. A wire that crosses the array never
-       ends on a delay cell.
-     - Sign-off's ``antenna`` on ``eco1`` and ``eco2``
+     - Antennas are repaired by a spare buffer beside the gate, since the
+       router's jumpers cannot be placed on a database with detailed wires.
+       Run r22 showed the finding in full: ECO 1's bound nets, about 2 mm
+       long, broke the rule at ratios of 360 to 430 on Metal3 and Metal4,
+       and no free buffer stood within reach. Open: the plan needs spare
+       antenna diodes in the islands and spare buffers with diodes along the
+       south strip and the channel east of the array.
+     - ECO 1's route stage on run r22's base (stops on the antennas); planned:
+       sign-off's ``antenna`` on ``eco1`` and ``eco2``
    * - S11
      - Lone spare flops at the sparse points would take leaves of their
        own, could become a head's latest flop with 12 ps left on the own
@@ -767,7 +775,7 @@ findings, and the Fix column says what changed.
      - The sparse points hold no flop. Every spare flop stands in an
        island among function flops, and the own clock-tree check counts
        spare flops with the rest.
-     - Own clock-tree check, run r21
+     - Own clock-tree check, runs r21 and r22
    * - S12
      - ECO 2 loads the ``in_valid`` and ``in_ready`` nets, the fetch
        stream's paths with the least margin, and no cell may be resized.
@@ -779,7 +787,7 @@ findings, and the Fix column says what changed.
        that reads region and type from spare names misses them.
      - low
      - The ECO report lists freed cells apart, by cell type and place.
-     - ECO reports, run r21
+     - The apply stage's log of runs r21 and r22 names each cell cut loose
    * - S14
      - Spare flops hang on free clocks, so a register that must hold in a
        stall needs a ``mux2`` feeding its output back.

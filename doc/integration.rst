@@ -97,6 +97,16 @@ feed points, and its clock tree, to which only the new flops are added on
 leaves that had a spare place. What you must take from the revision you
 integrate is listed below.
 
+In release 1.1 both ECOs place new cells, so the ``eco2`` GDS differs from
+the base's on the front-end masks Activ, GatPoly, Cont, pSD and NWell as well
+as on Metal1 to Metal5 and Via1 to Via4 (the layer comparison of ``make
+check-views`` on run r20's views, which also lists the cell-name text layer
+and the diode marker). The ECO revision of release 1.1 therefore needs a mask
+set of its own. TopVia1 and TopMetal1 are the same in both. A later release
+builds both ECOs from spare cells of the base, so that only Metal1 to Metal5
+and Via1 to Via4 differ, and the same check lists the masks that differ on
+its release build.
+
 ==========================  ==========================  ==========================================
 Item                        Base                        ECO revision (``eco2``)
 ==========================  ==========================  ==========================================

@@ -940,10 +940,24 @@ Timing, hold, slew and capacitance are repaired on wires extracted for each
 corner, as sign-off extracts them, by wiring free spares into the paths. A
 free ``buf_2`` or ``buf_4`` splits a long or heavily loaded net, and a free
 delay cell or buffer in front of an endpoint repairs hold. No cell is added,
-moved or resized. An antenna on a long ECO wire is repaired by a jumper to a
-higher metal layer, which the global router places, because no diode can be
-added. Only the nets whose pins change are routed again, on Metal1 to Metal5,
-and the fill stays in place.
+moved or resized. No diode can be added either, and the global router's
+jumpers cannot be placed on a database that already holds detailed wires, so
+an antenna on a long ECO wire is repaired by a free spare buffer near the
+gate that splits the wire. Only the nets whose pins change are routed again,
+on Metal1 to Metal5, and the fill stays in place. Their old wires are
+removed first and the global router routes them anew, because an
+incremental global route in a session that reads the database from disk
+marks no net as changed, and the old guides then led the bound's new nets
+across the memory array (run r22's first ECO 1 route, 541 violations).
+
+In run r22 the route of ECO 1 converged with no violation, but the bound's
+nets from the register island to the lanes, about 2 mm long, broke the
+antenna rule (ratios of 360 to 430 against 200 into single gates on Metal3
+and Metal4), and no free buffer stood near enough along the south strip and
+the channel east of the array. The plan therefore needs spare antenna diodes
+in the islands and at the sparse points, and spare buffers with diodes about
+every 300 um along the south strip and that channel. Until then ECO 1 is not
+built on spares.
 
 ECO 2 is applied on the ``eco1`` revision's database, but both revisions are
 held to the routed base, so the revision that is handed over differs from the

@@ -1,15 +1,19 @@
 # ECO revisions
 # eco1 is ECO 1 on the routed base and eco2 is ECO 2 on eco1's result. Each
 # patches a copy of the sources, synthesizes it as the base was synthesized,
-# copies the changed cones into the routed database, and routes, fills and
-# streams the result. ECO_BASE may point at a saved copy of the base's flow
+# maps the changed cones onto the base's spare cells, and routes, repairs and
+# streams the result without adding, removing or moving a cell, so that only
+# Metal1 to Metal5 and their vias change. Both revisions are counted against
+# the routed base. ECO_BASE may point at a saved copy of the base's flow
 # folder, which holds 6_final.odb and, where the flow wrote it, scan_chains.csv.
 # ECO1_PATCHES and ECO2_PATCHES may name trial patches in place of eco/.
 
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.py tests/*.sv tests/*.v tests/cases/*) \
   $(wildcard constraints/*.sdc)) design.json
-ECO_SCRIPTS := eco/apply.py eco/cells.py eco/cones.py eco/proof.py eco/session.tcl eco/route.tcl flow/post_route.tcl
+ECO_SCRIPTS := eco/apply.py eco/spare_map.py eco/cells.py eco/cones.py eco/proof.py eco/session.tcl
+ECO_ROUTE := eco/session.tcl eco/route.tcl eco/metal_spares.tcl flow/scan_procs.tcl flow/post_route.tcl flow/corners.tcl
+ECO_REPAIR := $(ECO_ROUTE) eco/extract.tcl eco/repair.tcl
 ECO_OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 ECO_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 
@@ -27,14 +31,12 @@ $(STAMPS)/$(1)-src: $(ECO_SOURCES) $(3) eco/relocate.py FORCE ; $$(stamp)
 $(STAMPS)/$(1)-synth: $$($(1)_BUILD)/src/patched flow/synth.tcl flow/ties.tcl eco/netlist_db.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-apply: $(2)/6_final.odb $$($(1)_BUILD)/src/patched $$($(1)_BUILD)/synth/netlist.odb $(ECO_SCRIPTS) \
   flow/corners.tcl FORCE ; $$(stamp)
-$(STAMPS)/$(1)-repair: $$($(1)_FLOW)/6_1_eco.odb eco/extract.tcl eco/repair.tcl eco/session.tcl eco/route.tcl \
-  flow/post_route.tcl FORCE ; $$(stamp)
-$(STAMPS)/$(1)-closure: $$($(1)_FLOW)/6_2_repair.odb $$($(1)_BUILD)/src/patched flow/corners.tcl \
-  flow/extract_corners.tcl flow/closure.tcl flow/post_route.tcl eco/eco.mk FORCE ; $$(stamp)
-$(STAMPS)/$(1)-final: $$($(1)_FLOW)/6_closed.odb flow/finish.tcl FORCE ; $$(stamp)
+$(STAMPS)/$(1)-route: $$($(1)_FLOW)/6_1_eco.odb $(2)/6_final.odb eco/metal_route.tcl $(ECO_ROUTE) FORCE ; $$(stamp)
+$(STAMPS)/$(1)-repair: $$($(1)_FLOW)/6_2_route.odb $$($(1)_BUILD)/src/patched $(ECO_REPAIR) eco/eco.mk FORCE ; $$(stamp)
+$(STAMPS)/$(1)-final: $$($(1)_FLOW)/6_closed.odb eco/metal_finish.tcl FORCE ; $$(stamp)
 $(STAMPS)/$(1)-gds: $$($(1)_FLOW)/6_final.def flow/gds.py FORCE ; $$(stamp)
 $(STAMPS)/$(1)-timing: $$($(1)_FLOW)/6_final.odb eco/extract.tcl eco/session.tcl flow/post_route.tcl FORCE ; $$(stamp)
-$(STAMPS)/$(1)-count: $(2)/6_final.odb $$($(1)_FLOW)/6_final.odb eco/report.py FORCE ; $$(stamp)
+$(STAMPS)/$(1)-count: $(ECO_BASE)/6_final.odb $(2)/6_final.odb $$($(1)_FLOW)/6_final.odb eco/report.py FORCE ; $$(stamp)
 
 # Patch a copy of the sources
 # The copy's record holds the patched RTL's and constraints' hashes, so later
@@ -61,47 +63,35 @@ $$($(1)_FLOW)/6_1_eco.odb: $(STAMPS)/$(1)-apply
 	  --netlist $$($(1)_BUILD)/synth/netlist.odb --chains $(2)/scan_chains.csv --out $$($(1)_FLOW) --prefix $(1) \
 	  2>&1 | tee $$($(1)_FLOW)/logs/6_1_eco.log
 
-# Repair on wires extracted for each corner, in a session of its own
-$$($(1)_FLOW)/6_2_repair.odb: $(STAMPS)/$(1)-repair
-	ECO_CONSTRAINTS=$$($(1)_BUILD)/src/constraints ECO_ODB=$$($(1)_FLOW)/6_1_eco.odb \
-	  ECO_REPORTS=$$($(1)_FLOW)/reports/6_2_extract \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_2_extract.log eco/extract.tcl
-	ECO_CONSTRAINTS=$$($(1)_BUILD)/src/constraints ECO_IN=$$($(1)_FLOW)/6_1_eco.odb ECO_OUT=$$@ \
-	  ECO_SPEF_DIR=$$($(1)_FLOW)/reports/6_2_extract ECO_SCOPE=$$($(1)_FLOW)/eco_scope.txt \
-	  ECO_REPORTS=$$($(1)_FLOW)/reports/6_3_repair \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_3_repair.log eco/repair.tcl
+# Route the nets that the edit rewired
+$$($(1)_FLOW)/6_2_route.odb: $(STAMPS)/$(1)-route
+	ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_IN=$$($(1)_FLOW)/6_1_eco.odb ECO_START=$(2)/6_final.odb ECO_OUT=$$@ \
+	  ECO_REPORTS=$$($(1)_FLOW)/reports/6_2_route $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_2_route.log eco/metal_route.tcl
 
-# The flow's closure stage on the repaired database
-# Slew, capacitance and hold are repaired on wires extracted for each corner as
-# sign-off extracts them, in the functional mode, then in scan shift, then in
-# the functional mode once more, with the patched constraints. The last round
-# repairs what the rounds' own routing left: in eco1's first try the antenna
-# diodes of a rerouted net put a macro pin at 0.617 ns against 0.595 ns. The
-# cells that were there before stay where they stand. The result takes the
-# name that the flow's finish stage reads.
-$$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-closure
-	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_2_repair.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract.log flow/extract_corners.tcl
-	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_2_repair.odb CLOSURE_OUT=$$($(1)_FLOW)/6_4_func.odb \
-	  CLOSURE_MODE=func CLOSURE_SPEF_DIR=$$($(1)_FLOW)/reports/6_4_extract \
-	  CLOSURE_CONSTRAINTS=$$($(1)_BUILD)/src/constraints CLOSURE_LOCK=1 \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_func.log flow/closure.tcl
-	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_4_func.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract_shift \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract_shift.log flow/extract_corners.tcl
-	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_4_func.odb CLOSURE_OUT=$$($(1)_FLOW)/6_4_shift.odb \
-	  CLOSURE_MODE=shift CLOSURE_SPEF_DIR=$$($(1)_FLOW)/reports/6_4_extract_shift \
-	  CLOSURE_CONSTRAINTS=$$($(1)_BUILD)/src/constraints CLOSURE_LOCK=1 \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_shift.log flow/closure.tcl
-	FLOW_BUILD=$$($(1)_FLOW) EXTRACT_ODB=$$($(1)_FLOW)/6_4_shift.odb EXTRACT_DIR=$$($(1)_FLOW)/reports/6_4_extract_last \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_extract_last.log flow/extract_corners.tcl
-	FLOW_BUILD=$$($(1)_FLOW) CLOSURE_IN=$$($(1)_FLOW)/6_4_shift.odb CLOSURE_OUT=$$@ \
-	  CLOSURE_MODE=func CLOSURE_SPEF_DIR=$$($(1)_FLOW)/reports/6_4_extract_last \
-	  CLOSURE_CONSTRAINTS=$$($(1)_BUILD)/src/constraints CLOSURE_LOCK=1 \
-	  $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_4_func_last.log flow/closure.tcl
+# Repair with free spares on wires extracted for each corner
+# Each round extracts the last round's result as sign-off extracts it, in the
+# functional mode, then in scan shift, then in the functional mode once more,
+# with the patched constraints as the edit wrote them, with the spares' names
+# for the new registers. The last round repairs what the rounds' own
+# rewiring left. The result takes the name that the finish stage reads.
+$$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-repair
+	previous=$$($(1)_FLOW)/6_2_route.odb; \
+	for round in 1_func 2_shift 3_func; do \
+	  mode=$$$${round#*_}; \
+	  result=$$($(1)_FLOW)/6_3_$$$$round.odb; \
+	  ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_MODE=$$$$mode ECO_ODB=$$$$previous \
+	    ECO_REPORTS=$$($(1)_FLOW)/reports/6_3_$$$${round}_extract \
+	    $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_3_$$$${round}_extract.log eco/extract.tcl || exit 1; \
+	  ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_MODE=$$$$mode ECO_IN=$$$$previous ECO_OUT=$$$$result \
+	    ECO_SPEF_DIR=$$($(1)_FLOW)/reports/6_3_$$$${round}_extract ECO_REPORTS=$$($(1)_FLOW)/reports/6_3_$$$$round \
+	    $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_3_$$$$round.log eco/repair.tcl || exit 1; \
+	  previous=$$$$result; \
+	done; \
+	cp $$$$previous $$@
 
-# Fill and write as the flow does
+# Write the database, DEF and netlist, keeping the base's fill
 $$($(1)_FLOW)/6_final.odb $$($(1)_FLOW)/6_final.def $$($(1)_FLOW)/6_final.v &: $(STAMPS)/$(1)-final
-	FLOW_BUILD=$$($(1)_FLOW) $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_5_finish.log flow/finish.tcl
+	FLOW_BUILD=$$($(1)_FLOW) $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_5_finish.log eco/metal_finish.tcl
 
 $$($(1)_FLOW)/6_final.gds: $(STAMPS)/$(1)-gds
 	$$(PYTHON_EXE) flow/gds.py $$($(1)_FLOW)/6_final.def $$@ 2>&1 | tee $$($(1)_FLOW)/logs/6_6_gds.log
@@ -109,15 +99,17 @@ $$($(1)_FLOW)/6_final.gds: $(STAMPS)/$(1)-gds
 # Time the final layout at each corner in both modes
 $$($(1)_FLOW)/reports/6_final/summary.txt: $(STAMPS)/$(1)-timing
 	for mode in func shift; do \
-	  ECO_CONSTRAINTS=$$($(1)_BUILD)/src/constraints ECO_MODE=$$$$mode ECO_ODB=$$($(1)_FLOW)/6_final.odb \
+	  ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_MODE=$$$$mode ECO_ODB=$$($(1)_FLOW)/6_final.odb \
 	    ECO_REPORTS=$$($(1)_FLOW)/reports/6_final/$$$$mode \
 	    $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_final_$$$$mode.log eco/extract.tcl || exit 1; \
 	done
 	cat $$($(1)_FLOW)/reports/6_final/func/summary.txt $$($(1)_FLOW)/reports/6_final/shift/summary.txt > $$@
 
-# Count the cells added, removed, resized and moved
+# Count the cells added, removed, resized and moved against the routed base,
+# and the spares used and left
 $$($(1)_FLOW)/eco_count.json: $(STAMPS)/$(1)-count
-	$(ECO_PYTHON) eco/report.py $(2)/6_final.odb $$($(1)_FLOW)/6_final.odb --report $$@ \
+	$(ECO_PYTHON) eco/report.py $(ECO_BASE)/6_final.odb $$($(1)_FLOW)/6_final.odb \
+	  $(if $(filter-out $(ECO_BASE),$(2)),--previous $(2)/6_final.odb) --report $$@ \
 	  2>&1 | tee $$($(1)_FLOW)/logs/6_7_count.log
 endef
 

@@ -1,7 +1,9 @@
-# ECO repair on extracted wires
+# Metal-only ECO repair on extracted wires
 
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_label "repair_$eco_mode"
 set spef_dir $::env(ECO_SPEF_DIR)
 set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
@@ -9,44 +11,148 @@ source eco/session.tcl
 source eco/route.tcl
 read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
+source eco/metal_spares.tcl
+set setup_margin 0.05
+set hold_margin 0.03
 foreach corner {slow fast} {
-  puts [format "repair: %s setup wns %.3f, hold wns %.3f before repair" $corner \
+  puts [format "%s: %s setup wns %.3f, hold wns %.3f before repair" $eco_label $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
-
-# Read the ECO's cells and nets
-set scope [dict create]
-set channel [open $::env(ECO_SCOPE)]
-while {[gets $channel line] >= 0} {
-  dict set scope {*}[split $line " "] 1
-}
-close $channel
 eco_snapshot
-global_route -start_incremental
 
-# Repair slew and capacitance of the ECO's own nets
-# The margins are 5%, since the wires are extracted for each corner as
-# sign-off extracts them. The base's other nets keep what the flow left.
-eco_hold_outside $scope
-repair_design -slew_margin 5 -cap_margin 5
-eco_release
-
-# Repair setup and hold wherever they fail
-# Rerouting the ECO's nets moves some of their neighbours' wires too, which
-# costs paths outside the ECO a little slack, so every path is open here.
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
-eco_legalize
-
-# Route again only if repair changed a cell
-set changed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  incr changed [eco_changed $inst]
+# Gather the repairs before any edit
+# A path that the timer found is no longer valid once a net changes, so every
+# pin is noted as a database pin first.
+set slew_pins {}
+set setup_paths {}
+if {$eco_mode eq "func"} {
+  foreach check {max_slew max_capacitance} {
+    foreach name [violating_pins $check] {
+      lappend slew_pins $check [db_pin [sta_pin $name]]
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+    -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set iterm [db_pin [get_property $point pin]]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    lappend setup_paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $outputs]
+  }
 }
-puts "repair: $changed cells added or changed"
-if {$changed} {
-  eco_route $report_dir
-} else {
-  global_route -end_incremental
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+  -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  lappend hold_ends [list [get_full_name $pin] [db_pin $pin] [get_property $path slack] [get_property $pin slack_max]]
 }
+puts "$eco_label: [expr {[llength $slew_pins] / 2}] slew or capacitance misses, [llength $setup_paths] setup\
+  and [llength $hold_ends] hold endpoints below their margins"
+
+# Split the nets over their slew or capacitance limit
+# Only the functional mode repairs them, since scan shift has the same nets.
+# A net longer than 300 um is buffered from its driver onward.
+set touched [dict create]
+foreach {check iterm} $slew_pins {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    puts "$eco_label: $check on [$net getName] has no driving cell to relieve"
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "$eco_label: $check on clock net [$net getName] is left, since the tree is kept"
+    continue
+  }
+  dict set touched [$net getName] 1
+  if {[net_span $net] > 300 * $dbu} {
+    foreach name [buffer_long_net $net $driver] {
+      dict set touched $name 1
+    }
+  } elseif {![split_net $net $driver {sg13g2_buf_4 sg13g2_buf_2} 0.25]} {
+    puts "$eco_label: no free buffer for $check on [$net getName]"
+  }
+}
+
+# Repair setup on the worst paths
+# A spare cell on the path that stands far from its pins is swapped for a free
+# one of the same type nearer them. Otherwise the longest net of the path is
+# buffered from its driver onward, if it is longer than 300 um, where a
+# buffer gains more than its own delay.
+foreach item $setup_paths {
+  lassign $item endpoint slack outputs
+  puts [format "%s: setup %.3f ns at %s" $eco_label $slack $endpoint]
+  set done 0
+  set longest ""
+  set longest_length 0
+  foreach iterm $outputs {
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]] && [swap_spare $inst]} {
+      set done 1
+      break
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+      set box [$net getTermBBox]
+      set length [expr {[$box dx] + [$box dy]}]
+      if {$length > $longest_length} {
+        set longest $net
+        set longest_length $length
+        set longest_driver $iterm
+      }
+    }
+  }
+  if {!$done && $longest ne "" && $longest_length > 300 * $dbu} {
+    foreach name [buffer_long_net $longest $longest_driver] {
+      dict set touched $name 1
+    }
+  }
+}
+
+# Repair hold at the fast corner
+# A free delay cell, or else a buffer, goes in front of the failing endpoint
+# when the slow corner's setup slack there can pay for it. The cell may stand
+# up to 300 um away, since the wire there and back adds to the delay.
+foreach item $hold_ends {
+  lassign $item endpoint iterm slack setup
+  if {$iterm eq "NULL"} {
+    puts "$eco_label: hold at port $endpoint is left to the constraints"
+    continue
+  }
+  set net [$iterm getNet]
+  set key [$net getName]/[[$iterm getInst] getName]
+  if {[dict exists $touched $key]} {
+    continue
+  }
+  if {$setup eq "INF" || $setup > 1.5} {
+    set masters {sg13g2_dlygate4sd3_1}
+  } elseif {$setup > 0.4} {
+    set masters {sg13g2_buf_2}
+  } else {
+    puts [format "%s: hold at %s has only %.3f ns of setup slack to spend" $eco_label $endpoint $setup]
+    continue
+  }
+  set cell [take_spare $masters [pin_point $iterm] [expr {300 * $dbu}]]
+  if {$cell eq ""} {
+    puts "$eco_label: no free [join $masters] for hold at $endpoint"
+    continue
+  }
+  set output [use_spare $cell]
+  [input_of $cell] connect $net
+  $iterm disconnect
+  $iterm connect $output
+  dict set touched $key 1
+  puts [format "%s: %s in front of %s, hold slack %.3f ns" $eco_label [$cell getName] $endpoint $slack]
+}
+
+# Route the changed nets
+puts "$eco_label: $edits edits"
+eco_route_clean $report_dir
+restore_marks
 write_db $eco_out

@@ -16,14 +16,26 @@ set constraints [expr {[info exists ::env(ECO_CONSTRAINTS)] ? $::env(ECO_CONSTRA
 read_sdc $constraints/blonde_cfm_$eco_mode.sdc
 source $platform/setRC.tcl
 
-# Route and repair with the flow's layers and cells
+# Route globally on the flow's layers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.15
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
-# Connect the supply pins of new cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# Keep new wires from crossing the memories north to south
+# Over a memory the vertical layers hold its Metal2 obstructions and Metal4
+# supply pins, and the detailed router finds no way through them (a wire sent
+# across by stale guides shorted to VDD and VSS there 458 times). The global
+# router sends the wires round through the channels between the memories.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    foreach layer {Metal2 Metal4} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
+  }
+}

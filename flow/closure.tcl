@@ -95,13 +95,16 @@ proc buffer_leftovers {} {
 }
 
 # Repair what the last route left
-# The wires are the ones that sign-off extracts, so the margins are small. In
+# The wires are the ones that sign-off extracts. In
 # the functional mode slew and capacitance are repaired first, hold cells
 # included, and then hold. Scan shift repairs hold only. A second
 # repair_design after the hold cells stopped with RSZ-0074 on their nets.
+# The margins leave room for the wires that scan shift's round routes again:
+# in run r22, with margins of 5%, a memory input's slew then read 0.598 ns
+# against 0.595 ns and a flop's load 301.7 fF against 300 fF.
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 10 -cap_margin 10
   puts "closure: [buffer_leftovers] leftover buffers"
 }
 

@@ -42,3 +42,17 @@ proc link_scan {block inst source} {
   }
   return $net
 }
+
+# Find the first output or input among pins
+proc first_pin {iterms output} {
+  foreach iterm $iterms {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  return [first_pin [$net getITerms] 1]
+}

@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Look up cells and nets
+source flow/scan_procs.tcl
+
 proc clean {name} {
   return [string map {\\ {}} $name]
 }
@@ -22,22 +24,12 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
 # Find the clock port behind a clock net
-source flow/scan_procs.tcl
 proc clock_root {net} {
   return [clean [clock_port $net]]
 }
@@ -52,7 +44,7 @@ proc trace_chains {block} {
       continue
     }
     set net [$bterm getNet]
-    set output [driver $net]
+    set output [driver_of $net]
     if {$output eq "" || ![is_buffer [$output getInst]]} {
       error "restitch: scan_out\[$chain\] has no port buffer"
     }
@@ -68,7 +60,7 @@ proc trace_chains {block} {
         }
         break
       }
-      set output [driver $net]
+      set output [driver_of $net]
       if {$output eq ""} {
         error "restitch: chain $chain breaks at net [clean [$net getName]] after [llength $order] flops"
       }
@@ -164,7 +156,7 @@ proc chain_figures {label chains} {
     }
     dict set nets [[dict get $entry sink] getNet] 1
     set links [expr {$links + $chain_links}]
-    set in [span {*}[centre [[driver [dict get $entry source]] getInst]] {*}[centre [lindex [dict get $entry order] 0]]]
+    set in [span {*}[centre [[driver_of [dict get $entry source]] getInst]] {*}[centre [lindex [dict get $entry order] 0]]]
     set out [span {*}[centre $previous] {*}[centre [[dict get $entry sink] getInst]]]
     puts [format "restitch: %s, chain %d, flop links %.0f um, first flop %.0f um from its port buffer, last %.0f um" \
       $label $chain $chain_links $in $out]
@@ -428,7 +420,7 @@ proc walk_stops {start end stops} {
 set ordered {}
 dict for {chain entry} $chains {
   set stops [stops [dict get $bands $chain]]
-  set start [centre [[driver [dict get $entry source]] getInst]]
+  set start [centre [[driver_of [dict get $entry source]] getInst]]
   set end [centre [[dict get $entry sink] getInst]]
   dict set ordered $chain [walk_stops $start $end $stops]
   puts [format "restitch: chain %d ordered, %d flops in %d stops, was %d flops" $chain \

@@ -322,3 +322,14 @@ by one). An empty cell means that the stage was not reached.
      - 41,048
      - 782,890
      - `r21 <r21-spares.rst>`_
+   * - r22 base
+     - 3d4ee55
+     - development run: flow with restitch, closure stage, sign-off (electrical and record failed); ECO 1 on spares to its route stage
+     - +0.064
+     - 0.0
+     - +0.255 / +0.046
+     - 0
+     - 0
+     - 40,992
+     - 781,088
+     - `r22 <r22-restitch.rst>`_

@@ -1,4 +1,4 @@
-# ECO 2 revision, the stall flag applied to the routed ECO 1 revision
+# ECO 2 revision, the stall flag wired into the spare cells left by ECO 1
 
 design = "build/eco2/src/design.json"
 
@@ -8,31 +8,51 @@ odb = "build/eco2/flow/6_final.odb"
 gds = "build/eco2/flow/6_final.gds"
 
 # Modes
+# The edit writes the patched constraints with the spares' names for the new
+# registers.
 [[mode]]
 name = "func"
-sdc = ["build/eco2/src/constraints/blonde_cfm_func.sdc"]
+sdc = ["build/eco2/flow/constraints/blonde_cfm_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco2/src/constraints/blonde_cfm_shift.sdc"]
+sdc = ["build/eco2/flow/constraints/blonde_cfm_shift.sdc"]
 
 # Stall flag crossing
+# The registers stand on spare flops, which keep their own names, so they are
+# named by their output nets.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stall.request_reg", "u_stall.acknowledge_reg"]
+from = ["u_stall.request", "u_stall.acknowledge"]
 reason = "the stall flag's request and its acknowledge are levels of a four-phase handshake, each into a two-flop synchronizer"
 
-# Layout kept from the routed ECO 1 revision
+# Layout kept from the routed base
+# eco2 is held to the base too, not to eco1, so that the revision handed over
+# differs from the base only in Metal1 to Metal5 and Via1 to Via4. The layers
+# named here are the ones that must not change: the front end is held by
+# base_layers, and the power grid's TopMetal1 and its vias by this list.
 [frozen]
-start = "build/eco1/flow/6_final.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_stall.*"]
-reason = "the stall flag's registers and its two synchronizers join existing clock leaves"
+start = "$layout/6_final.odb"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# At most 1% of the base's placed instances added or moved, in percent
-# The base is the revision's layout less the cells added plus those removed,
-# so the bound follows the base that this revision is built on.
+# Metal-only change
 [[goal]]
-figure = "eco_added_or_moved_pct"
-value = "100.0 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 1.0
+figure = "frozen_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "frozen_cells_removed"
+value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "frozen_cells_resized"
+value = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "frozen_cells_moved"
+value = "cells_moved"
+max = 0

@@ -1,0 +1,17 @@
+# Final stage of a metal-only ECO
+
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set_thread_count $threads
+set build $::env(FLOW_BUILD)
+read_db $build/6_closed.odb
+
+# Keep the base's fill
+# The fill cells stand where the base put them, so the rows are not filled
+# again.
+check_placement -verbose
+
+# Write the database, DEF and netlist
+# Nothing here extracts parasitics, which would drop the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v

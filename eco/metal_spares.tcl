@@ -1,0 +1,413 @@
+# Spare cells of a metal-only ECO
+
+source flow/scan_procs.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set edits 0
+
+# Lift the dont_touch marks for the session
+# The base holds its spares and their ties dont_touch, and OpenDB refuses to
+# connect a pin of such a cell or net. restore_marks puts them back before the
+# database is written.
+set marked {}
+foreach item [concat [$block getInsts] [$block getNets]] {
+  if {[$item isDoNotTouch]} {
+    $item setDoNotTouch 0
+    lappend marked $item
+  }
+}
+
+proc restore_marks {} {
+  foreach item $::marked {
+    $item setDoNotTouch 1
+  }
+}
+
+# Find the tie nets and the free spares
+# A spare is free while its inputs are on tie nets and its output drives
+# nothing, so cells that an ECO cut loose count as well.
+set tie_masters {sg13g2_tielo sg13g2_tiehi}
+set spare_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $tie_masters [[$inst getMaster] getName]] >= 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set tie_nets [[$iterm getNet] getName] [$inst getLocation]
+      }
+    }
+  }
+}
+
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![dict exists $::tie_nets [$net getName]]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set free [dict create]
+foreach master $spare_masters {
+  dict set free $master {}
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $free $master] && [is_free $inst]} {
+    dict lappend free $master $inst
+  }
+}
+dict for {master insts} $free {
+  puts "$eco_label: [llength $insts] free $master"
+}
+
+# Geometry
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [center [$iterm getInst]]
+  }
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Take the free spare of these masters nearest to a point
+proc take_spare {masters point reach} {
+  set best ""
+  foreach master $masters {
+    foreach inst [dict get $::free $master] {
+      set gap [distance [center $inst] $point]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $inst
+        set best_gap $gap
+        set best_master $master
+      }
+    }
+  }
+  if {$best ne "" && $best_gap > $reach} {
+    puts [format "$::eco_label: the nearest free %s is %.0f um away, over %.0f um" [join $masters] \
+      [expr {double($best_gap) / $::dbu}] [expr {double($reach) / $::dbu}]]
+    return ""
+  }
+  if {$best ne ""} {
+    set list [dict get $::free $best_master]
+    dict set ::free $best_master [lsearch -all -inline -not -exact $list $best]
+    puts [format "$::eco_label: took %s, %.0f um away" [$best getName] [expr {double($best_gap) / $::dbu}]]
+  }
+  return $best
+}
+
+# Remove a tie net that has lost its last load
+# The global router leaves a net of one pin without a guide, and the detailed
+# router then stops on the tie's pin (DRT-0222).
+proc drop_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  puts "$::eco_label: [$net getName] lost its last load and is removed"
+  set ::tie_nets [dict remove $::tie_nets [$net getName]]
+  set ::marked [lsearch -all -inline -not -exact $::marked $net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+}
+
+# Cut a spare's inputs from its tie and give its output a new net
+proc use_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set tie [$iterm getNet]
+      $iterm disconnect
+      if {$tie ne "NULL"} {
+        drop_unloaded $tie
+      }
+    }
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      set output $iterm
+    }
+  }
+  incr ::edits
+  set name "eco_$::eco_label\_net_$::edits"
+  while {[$::block findNet $name] ne "NULL"} {
+    append name _
+  }
+  set net [odb::dbNet_create $::block $name]
+  $output connect $net
+  return $net
+}
+
+proc input_of {inst} {
+  return [first_pin [$inst getITerms] 0]
+}
+
+# Put a free buffer between a driver's net and some of its loads
+# The buffer must stand within the given share of the net's span of the point
+# halfway between the driver and its loads. The loads nearer the buffer than
+# the driver move to it, or all of them when none is.
+proc split_net {net driver masters share} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+  set source [pin_point $driver]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [pin_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $loads]
+  set middle [list [expr {([lindex $source 0] + $sum_x / $count) / 2}] [expr {([lindex $source 1] + $sum_y / $count) / 2}]]
+  set box [$net getTermBBox]
+  set buffer [take_spare $masters $middle [expr {([$box dx] + [$box dy]) * $share}]]
+  if {$buffer eq ""} {
+    return 0
+  }
+  set place [center $buffer]
+  set moved {}
+  foreach iterm $loads {
+    if {[distance [pin_point $iterm] $place] < [distance [pin_point $iterm] $source]} {
+      lappend moved $iterm
+    }
+  }
+  if {![llength $moved]} {
+    set moved $loads
+  }
+  set output [use_spare $buffer]
+  [input_of $buffer] connect $net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set ::last_buffer $buffer
+  puts "$::eco_label: [$buffer getName] drives [llength $moved] of [llength $loads] loads of [$net getName]"
+  return 1
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc net_span {net} {
+  set box [$net getTermBBox]
+  return [expr {[$box dx] + [$box dy]}]
+}
+
+# Buffer a long net from its driver onward
+# A flop or gate of the smallest drive gives a wire of a millimetre or more
+# a slew of nanoseconds, so a free buffer beside the driver takes every load
+# first. The buffer's net is then split at its middle while it spans more
+# than 800 um. Returns the nets made or changed.
+proc buffer_long_net {net driver} {
+  set nets [list [$net getName]]
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    set buffer [take_spare {sg13g2_buf_4 sg13g2_buf_2} [pin_point $driver] [expr {150 * $::dbu}]]
+    if {$buffer ne ""} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set output [use_spare $buffer]
+      [input_of $buffer] connect $net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts "$::eco_label: [$buffer getName] takes the [llength $loads] loads of [$net getName] from its driver"
+      set net $output
+      set driver [output_of $buffer]
+      lappend nets [$net getName]
+    }
+  }
+  set splits 0
+  while {[net_span $net] > 800 * $::dbu && $splits < 3} {
+    if {![split_net $net $driver {sg13g2_buf_4 sg13g2_buf_2} 0.35]} {
+      break
+    }
+    incr splits
+    set driver [output_of $::last_buffer]
+    set net [$driver getNet]
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+
+proc db_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return NULL
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+
+# Read the pins that a violation report names
+proc violating_pins {check} {
+  set pins {}
+  foreach line [split [report_check_types -$check -violators] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc sta_pin {name} {
+  set slash [string last / $name]
+  set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  set pin [get_pins $inst_name/[string range $name [expr {$slash + 1}] end]]
+  if {[llength $pin] != 1} {
+    error "$::eco_label: pin $name of the violation report was not found"
+  }
+  return $pin
+}
+
+# Swap a used spare for a free one of its type nearer its pins
+proc swap_spare {inst} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::free $master]} {
+    return 0
+  }
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend points [pin_point $other]
+      }
+    }
+  }
+  if {![llength $points]} {
+    return 0
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set target [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  set now [distance [center $inst] $target]
+  set nearest ""
+  foreach other [dict get $::free $master] {
+    if {$nearest eq "" || [distance [center $other] $target] < $nearest_gap} {
+      set nearest $other
+      set nearest_gap [distance [center $other] $target]
+    }
+  }
+  # Swap only for a gain of at least 50 um
+  if {$nearest eq "" || $now - $nearest_gap < 50 * $::dbu} {
+    return 0
+  }
+  set replacement [take_spare [list $master] $target $nearest_gap]
+  foreach iterm [$replacement getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set tie [$iterm getNet]
+      $iterm disconnect
+      if {$tie ne "NULL" && [$iterm isInputSignal]} {
+        drop_unloaded $tie
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $iterm disconnect
+    [$replacement findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  tie_off $inst
+  dict lappend ::free $master $inst
+  incr ::edits
+  puts [format "$::eco_label: %s takes the place of %s, %.0f um nearer its pins" [$replacement getName] [$inst getName] \
+    [expr {double($now - $nearest_gap) / $::dbu}]]
+  return 1
+}
+
+# Tie a released cell's inputs to the nearest tie net
+proc tie_off {inst} {
+  set best ""
+  dict for {name place} $::tie_nets {
+    set gap [distance $place [center $inst]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [$::block findNet $best]
+    }
+  }
+  puts [format "$::eco_label: %s released, tied to %s %.0f um away" [$inst getName] $best [expr {double($best_gap) / $::dbu}]]
+}
+
+# Route the changed nets and split a net that still breaks an antenna rule
+# A free buffer cuts the wire that charges the gates in two. It may stand as
+# far from the net's middle as the net is long, because the split net is
+# checked again after its route, for up to three rounds (in eco1 on run r21
+# a buffer 320 um from the middle left the far half still over the limit).
+proc eco_route_clean {report_dir} {
+  set antenna_nets [eco_route $report_dir]
+  set round 0
+  while {[llength $antenna_nets] && $round < 3} {
+    incr round
+    foreach name $antenna_nets {
+      set net [$::block findNet $name]
+      set driver [driver_of $net]
+      if {$driver eq "" || ![split_net $net $driver {sg13g2_buf_2 sg13g2_buf_4} 1.0]} {
+        error "$::eco_label: no free buffer to break the antenna of $name"
+      }
+    }
+    set antenna_nets [eco_route $report_dir _antenna_$round]
+  }
+  if {[llength $antenna_nets]} {
+    error "$::eco_label: antennas left on [join $antenna_nets] after $round rounds"
+  }
+}

@@ -73,13 +73,51 @@ the equality rested on the argument in the specification (section ECO 2, stall
 flag) and on the patched bench. The proof adds test files only and changes no
 stage input of the release.
 
-Open:
+Open in release 1.1:
 
 - Listed weaknesses of the tree (*Blonde-CFM design review*, section Review
   of the clock tree): the ECO script does not look at the array's side when it
   picks a leaf (T7); the chains are not restitched after the tree (T9); the
   trims' delay model reads short on extracted wires. The skew check passes the
   base by 12 ps, and the south strip's free flops still spread over 0.346 ns.
+
+### Release 1.2, in progress
+
+Release 1.2 designs spare cells into the base and makes ECO 1 and ECO 2
+changes of the metal and via layers alone (*Blonde-CFM specification*,
+section Spare cells and metal-only ECOs). It is not made, and release 1.1
+stays the release. At the current commit:
+
+- The base's flow inserts 1,132 spare cells and their ties in islands at
+  placement, hangs the spare flops on the tree and in the scan chains, and
+  stitches the chains again leaf by leaf after the tree (T9 of the tree's
+  review). The floorplan check in continuous integration holds the placed
+  spares to the plan and fails on a copy with one spare removed and one
+  input untied.
+- `make check-views` compares the base's and eco2's GDS layer by layer. It
+  fails on a copy of the base with one Activ shape added, and on release
+  1.1's views, whose eco2 differs on Activ, GatPoly, Cont, pSD and NWell.
+- The ECO stages are the metal-only ones, in development. On run r22's base
+  the apply stage maps ECO 1 onto 259 spares with no cell added, removed,
+  resized or moved, and its rewired nets route with no violation, but the
+  route stage stops on antenna violations of the bound's 2 mm nets, for
+  which the plan has no spare diode or buffer within reach. So `make eco1`,
+  and with it `make signoff`, fails at this commit.
+- Development runs [r21](runs/r21-spares.rst) and
+  [r22](runs/r22-restitch.rst) built the base with spares. r22 (commit
+  3d4ee55): setup +0.064 ns, hold +0.046 ns, pclk skew over flops 0.344 ns,
+  latest flop 2.305 ns, 232 hold cells (390 in 1.1), 89.31 mW, clock network
+  29.89 mW, 1,567 spares and ties of 40,992 instances; sign-off failed on two
+  slew and capacitance misses of 0.5%, which the closure's wider margins
+  address (not yet run), and on the record of the area that the spares add.
+  These figures are not a release's.
+- The sign-off configurations of `eco1` and `eco2` keep `base_layers`,
+  `clock_tree`, `pins`, `pin_order` and `outline` against the routed base
+  and make the four cell counts goals of 0. Sign-off holds the layers that
+  `[frozen] layers` names unchanged (a stand-in with Metal1 named failed on
+  47 Metal1 changes), so the list names TopVia1, TopMetal1, TopVia2 and
+  TopMetal2, and the job's wording of a list of Metal1 to Metal5 cannot be
+  kept as written.
 
 The figures below are release 1.1's (run r20, commit 4b589fa).
 
@@ -127,10 +165,10 @@ platform files from `$FLOW_HOME`; nothing of either is copied here.
 |---|---|
 | `make test` | the test command: model self-test, bench, coverage and mutants, the proof of ECO 2's stripe window, synthesis, the flow through placement, the floorplan check and the early sign-off run |
 | `make prove-window` | patches the sources for ECO 2 and proves by k-induction (SymbiYosys) that the decoded stripe window equals its registered form; the proof must fail on a width that loads in any cycle |
-| `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
-| `make final` | clock tree and its trims, routing, the closure stage on the routed database, fill and the GDS |
-| `make eco1`, `make eco2` | each ECO revision by script on the routed base (or on `eco1`), into `build/eco1/` and `build/eco2/` |
-| `make views` | the hand-off views (abstract with pin antenna areas, Liberty and SPEF by corner, netlists, stand-alone SDC by mode, pin order, GDS) of `base` and `eco2` into `build/views/`; `make check-views` reads each SDC with the views alone and checks two pins' antenna areas |
+| `make place` | synthesis, floorplan, scan replacement, power grid and placement with the spare cells into `build/flow/` |
+| `make final` | clock tree and its trims, the chains stitched again on the tree, routing, the closure stage on the routed database, fill and the GDS |
+| `make eco1`, `make eco2` | each ECO revision by script on the routed base's spare cells (or on `eco1`'s), metal and vias only, into `build/eco1/` and `build/eco2/` (in development: the route stage stops on antennas) |
+| `make views` | the hand-off views (abstract with pin antenna areas, Liberty and SPEF by corner, netlists, stand-alone SDC by mode, pin order, GDS) of `base` and `eco2` into `build/views/`; `make check-views` reads each SDC with the views alone, checks two pins' antenna areas and compares the two GDS layer by layer |
 | `make signoff` | the whole flow, both ECOs and the views, then each revision's own checks and `signoff run signoff/blonde_cfm.toml -D variant=REVISION` (`make -j3 -k signoff SIGNOFF_ARGS=--record` runs the revisions side by side and records their figures) |
 | `make release` | `signoff run --release` on each revision, in a run of its own after the recorded one |
 

@@ -836,7 +836,10 @@ drive 1: ``inv_1``, ``nand2_1``, ``nor2_1``, ``nand3_1``, ``a21oi_1``,
 ``buf_2`` and ``buf_4`` spares split long or heavily loaded nets, and the
 ``dlygate4sd3_1`` spares repair hold. Spare ``tiehi`` cells drive nothing in
 the base and give a constant 1 where an ECO needs one, such as the reset pin
-of a flop without a reset. The spare flops are ``sg13g2_sdfrbpq_1``, the scan
+of a flop without a reset. The spare antenna diodes (``sg13g2_antennanp``)
+repair an antenna on a long ECO wire, since no diode can be added later, and
+the sparse points carry them across the south strip and the channels. The
+spare flops are ``sg13g2_sdfrbpq_1``, the scan
 flop of every register in the design, and each belongs to ``pclk`` or
 ``reg_clk``.
 
@@ -871,15 +874,16 @@ Cell          Each   Input  Registers  Output  South  Each
 ``buf_4``     2      2      6          1       2      1
 delay cell    6      4      8          1       2      1
 ``tiehi``     2      2      6          1       2      1
+diode         4      2      6          1       4      2
 ``pclk``      3      6      16         2       6
 flops
 ``reg_clk``                 24
 flops
 ============  =====  =====  =========  ======  =====  ======
 
-This makes 1,132 spare cells, 175 in each lane, 211 in the register block, 42
-at the input stage, 23 at the output stage, 48 in the south strip and 9 at
-each of 12 sparse points. Every spare input, a flop's data input included, is
+This makes 1,273 spare cells, 179 in each lane, 217 in the register block, 44
+at the input stage, 24 at the output stage, 52 in the south strip and 11 at
+each of 20 sparse points. Every spare input, a flop's data input included, is
 tied by an ``sg13g2_tielo`` of its island, and each tie drives at most eight
 inputs (the kit's fanout limit) within 40 um. The ties are grouped within
 16 um, pin to pin, before legalization, which moved a tie in the dense south
@@ -954,10 +958,10 @@ In run r22 the route of ECO 1 converged with no violation, but the bound's
 nets from the register island to the lanes, about 2 mm long, broke the
 antenna rule (ratios of 360 to 430 against 200 into single gates on Metal3
 and Metal4), and no free buffer stood near enough along the south strip and
-the channel east of the array. The plan therefore needs spare antenna diodes
-in the islands and at the sparse points, and spare buffers with diodes about
-every 300 um along the south strip and that channel. Until then ECO 1 is not
-built on spares.
+the channel east of the array. The plan therefore holds spare antenna diodes
+in the islands and at the sparse points, of which there are 20 instead of 12,
+and the route stage connects the nearest free diode to a violating net
+before it splits the net with a buffer.
 
 ECO 2 is applied on the ``eco1`` revision's database, but both revisions are
 held to the routed base, so the revision that is handed over differs from the

@@ -2,17 +2,18 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
-import odb
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from odb_block import read_block
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database", help="final database of the block")
 parser.add_argument("abstract", help="abstract LEF, rewritten in place")
 arguments = parser.parse_args()
 
-db = odb.dbDatabase.create()
-odb.read_db(db, arguments.database)
-block = db.getChip().getBlock()
+db, block = read_block(arguments.database)
 
 
 def total(entries):

@@ -43,7 +43,12 @@ enables the error memories from ``u_input.mode[2]``, and sign-off then read
 setup at -0.994 ns, with or without a setup repair in that round, because the
 round judged the new buffers' nets by wire-load models before they were
 routed. The flow keeps two rounds, and the functional round now repairs slew
-and capacitance with margins of 10%.
+and capacitance with margins of 10% (commit 1544931). On a copy of r22's
+routed base, closure with those margins mended the memory input's slew, but
+``u_delay.tag_tap[52]_reg/Q`` then read 302.9 fF against 300 fF in sign-off:
+the scan-shift round puts a hold cell on that flop's scan branch and routes
+the net again after the functional round has judged it. Every other check of
+that run passed, setup included.
 
 ================================  ==========================  ==========================
 Base, slow corner unless said     Release 1.1 (r20)           r22
@@ -104,5 +109,6 @@ Open
 - The repair with spare buffers of the setup that the bound's nets miss on
   estimates (-2.18 ns at ``g_lane[0]`` residual before routing), the rest of
   both ECO revisions and their sign-off.
-- The base's two electrical misses, with the closure's wider margins, are not
-  yet confirmed by a run.
+- The capacitance that the closure's scan-shift round leaves on a net that it
+  routes again (302.9 fF against 300 fF on one flop's output with the wider
+  margins).

@@ -5,8 +5,13 @@ import math
 import os
 import re
 import sys
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+
+from odb_block import read_block
 
 UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 2.0
@@ -27,7 +32,7 @@ TIE_FANOUT = 8
 TIE_REACH_UM = 40.0
 ISLAND_REACH_UM = 150.0
 SPARSE_REACH_UM = 40.0
-SPARSE_SPACING_UM = 250.0
+SPARSE_SPACING_UM = 200.0
 SPARE_SHARE = 0.05
 
 parser = argparse.ArgumentParser()
@@ -41,9 +46,7 @@ parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME"
                     help="typical Liberty for the spares' leakage")
 arguments = parser.parse_args()
 
-database = odb.dbDatabase.create()
-odb.read_db(database, arguments.odb)
-block = database.getChip().getBlock()
+database, block = read_block(arguments.odb)
 dbu = block.getDbUnitsPerMicron()
 results = []
 
@@ -567,6 +570,8 @@ report("spare flop pins", flop_count > 0 and not pin_problems,
        + (f"; {pin_problems[:5]}" if pin_problems else ""))
 
 # Check the islands and the sparse points
+# The spares of one type are numbered point by point, so a spare's number over
+# its type's count at each point gives its point.
 island_problems = []
 farthest = {}
 sparse_points = {}
@@ -578,7 +583,8 @@ for inst, (region, spare_type, number) in spares.items():
     elif any(row["region"] == region and row["anchor"] for row in regions):
         island_problems.append(f"no anchor found for {region}")
     else:
-        sparse_points.setdefault(number, []).append((x, y))
+        per_point = int(next((row[region] for row in types if row["type"] == spare_type), "1") or 1)
+        sparse_points.setdefault(number // max(per_point, 1), []).append((x, y))
 island_problems += [f"{region} {distance:.0f} um" for region, distance in farthest.items() if distance > ISLAND_REACH_UM]
 centres = {number: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
            for number, points in sparse_points.items()}

@@ -107,10 +107,12 @@ stays the release. At the current commit:
   [r22](runs/r22-restitch.rst) built the base with spares. r22 (commit
   3d4ee55): setup +0.064 ns, hold +0.046 ns, pclk skew over flops 0.344 ns,
   latest flop 2.305 ns, 232 hold cells (390 in 1.1), 89.31 mW, clock network
-  29.89 mW, 1,567 spares and ties of 40,992 instances; sign-off failed on two
-  slew and capacitance misses of 0.5%, which the closure's wider margins
-  address (not yet run), and on the record of the area that the spares add.
-  These figures are not a release's.
+  29.89 mW, 1,567 spares and ties of 40,992 instances; sign-off failed on a
+  slew and a capacitance miss of 0.5%, and on the record of the area that
+  the spares add. The closure's wider margins mended the slew miss on a copy
+  of that base, while one flop's load still read 302.9 fF against 300 fF
+  after the scan-shift round routed its net again. These figures are not a
+  release's.
 - The sign-off configurations of `eco1` and `eco2` keep `base_layers`,
   `clock_tree`, `pins`, `pin_order` and `outline` against the routed base
   and make the four cell counts goals of 0. Sign-off holds the layers that

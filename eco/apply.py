@@ -932,11 +932,14 @@ say(f"freed {len(freed)} cells, kept in place as spares, and cut {len(untied)} l
 
 # Remove the nets left without a load
 # A tie whose every spare was taken keeps no net, because the detailed router
-# stops on a net whose only pin no guide reaches.
+# stops on a net whose only pin no guide reaches. A tie net keeps its spare
+# diodes, which the route stage may still take.
 emptied = 0
 for name in sorted(released):
     net = block.findNet(name)
     if net is None or spare_map.loads(net) or list(net.getBTerms()):
+        continue
+    if spare_map.tie_value(net) is not None and any(not iterm.isOutputSignal() for iterm in net.getITerms()):
         continue
     for iterm in list(net.getITerms()):
         open_up(iterm.getInst())

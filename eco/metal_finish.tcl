@@ -1,7 +1,9 @@
 # Final stage of a metal-only ECO
 
-set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-set_thread_count $threads
+# Keep the count of openroad's -threads unless the flow gives one
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
 set build $::env(FLOW_BUILD)
 read_db $build/6_closed.odb
 

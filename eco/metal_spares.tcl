@@ -26,9 +26,12 @@ proc restore_marks {} {
 
 # Find the tie nets and the free spares
 # A spare is free while its inputs are on tie nets and its output drives
-# nothing, so cells that an ECO cut loose count as well.
+# nothing, so cells that an ECO cut loose count as well. A spare diode is free
+# while its pin is tied. The base's own diodes on long tie nets are left
+# there, since those nets broke an antenna rule without them.
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
-set spare_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
+set diode_master sg13g2_antennanp
+set spare_masters [list sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1 $diode_master]
 set tie_nets [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $tie_masters [[$inst getMaster] getName]] >= 0} {
@@ -62,6 +65,9 @@ foreach master $spare_masters {
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {$master eq $diode_master && ![string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[dict exists $free $master] && [is_free $inst]} {
     dict lappend free $master $inst
   }
@@ -388,21 +394,126 @@ proc tie_off {inst} {
   puts [format "$::eco_label: %s released, tied to %s %.0f um away" [$inst getName] $best [expr {double($best_gap) / $::dbu}]]
 }
 
-# Route the changed nets and split a net that still breaks an antenna rule
-# A free buffer cuts the wire that charges the gates in two. It may stand as
-# far from the net's middle as the net is long, because the split net is
-# checked again after its route, for up to three rounds (in eco1 on run r21
-# a buffer 320 um from the middle left the far half still over the limit).
+# Find the gate pins of a net that break an antenna rule
+# The lines of the net's verbose report are kept in the round's report. A
+# violation that names no pin stops the stage.
+proc antenna_pins {name report} {
+  set single [file rootname $report]_net.rpt
+  file delete $single
+  check_antennas -net $name -verbose -report_file $single
+  if {![file exists $single]} {
+    error "$::eco_label: check_antennas wrote no report for $name"
+  }
+  set channel [open $single]
+  set kept [open $report a]
+  set pins {}
+  set pin ""
+  set violations 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line]} {
+      incr violations
+      puts $kept "$name $pin: [string trim $line]"
+      if {$pin ne "" && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $channel
+  close $kept
+  file delete $single
+  if {$violations && ![llength $pins]} {
+    error "$::eco_label: $violations antenna violations on $name name no pin"
+  }
+  set iterms {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$::eco_label: pin $pin of the antenna report was not found"
+    }
+    lappend iterms [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  }
+  return $iterms
+}
+
+# Connect a free spare diode to a net
+# The diode leaves its tie net, which is removed when it has no load left.
+proc use_diode {diode net} {
+  set pin [input_of $diode]
+  set tie [$pin getNet]
+  $pin disconnect
+  if {$tie ne "NULL"} {
+    drop_unloaded $tie
+  }
+  $pin connect $net
+  incr ::edits
+}
+
+# Give each violating gate a free diode within reach
+# Returns the gate pins left without one. A gate beside a diode that this
+# call connected shares it.
+proc protect_gates {net iterms reach} {
+  set left {}
+  set placed {}
+  foreach iterm $iterms {
+    set point [pin_point $iterm]
+    set shared 0
+    foreach diode $placed {
+      if {[distance [center $diode] $point] <= $reach} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      continue
+    }
+    set diode [take_spare [list $::diode_master] $point $reach]
+    if {$diode eq ""} {
+      lappend left $iterm
+      continue
+    }
+    use_diode $diode $net
+    lappend placed $diode
+    puts "$::eco_label: [$diode getName] protects [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+  }
+  return $left
+}
+
+# Route the changed nets and repair a net that still breaks an antenna rule
+# A free diode within 50 um of each violating gate pin goes on the net first.
+# Otherwise a free buffer cuts the wire that charges the gates in two. It may
+# stand as far from the net's middle as the net is long, because the split
+# net is checked again after its route, for up to three rounds (in eco1 on run
+# r21 a buffer 320 um from the middle left the far half still over the limit).
+# A gate that neither reaches is given the nearest diode within 200 um, which
+# the router joins to the net's long wire.
 proc eco_route_clean {report_dir} {
   set antenna_nets [eco_route $report_dir]
   set round 0
   while {[llength $antenna_nets] && $round < 3} {
     incr round
+    set report $report_dir/antenna_pins_$round.rpt
+    file delete $report
     foreach name $antenna_nets {
       set net [$::block findNet $name]
+      set gates [antenna_pins $name $report]
+      puts "$::eco_label: round $round, [llength $gates] gates over an antenna rule on $name"
+      set gates [protect_gates $net $gates [expr {50 * $::dbu}]]
+      if {![llength $gates]} {
+        continue
+      }
       set driver [driver_of $net]
-      if {$driver eq "" || ![split_net $net $driver {sg13g2_buf_2 sg13g2_buf_4} 1.0]} {
-        error "$::eco_label: no free buffer to break the antenna of $name"
+      if {$driver ne "" && [split_net $net $driver {sg13g2_buf_2 sg13g2_buf_4} 1.0]} {
+        continue
+      }
+      if {[llength [protect_gates $net $gates [expr {200 * $::dbu}]]]} {
+        error "$::eco_label: no free diode or buffer to repair the antenna of $name"
       }
     }
     set antenna_nets [eco_route $report_dir _antenna_$round]

@@ -64,8 +64,9 @@ def clock_tree(block):
 
 # Tell which cells are free
 # A cell is free when its inputs are on tie nets and its output drives
-# nothing. A flop keeps its clock, reset and scan pins, and its output may
-# feed the next flop's scan input or a scan-out pin.
+# nothing, so a spare diode is free while its pin is tied. A flop keeps its
+# clock, reset and scan pins, and its output may feed the next flop's scan
+# input or a scan-out pin.
 def tie_nets(block):
     nets = set()
     for inst in block.getInsts():
@@ -76,7 +77,10 @@ def tie_nets(block):
 
 
 def is_free(inst, ties):
-    if inst.getMaster().getType() != "CORE" or inst.getMaster().getName() in TIE_MASTERS:
+    master = inst.getMaster()
+    if master.getType() == "CORE_ANTENNACELL" and not inst.getName().startswith("spare_"):
+        return False
+    if master.getType() not in ("CORE", "CORE_ANTENNACELL") or master.getName() in TIE_MASTERS:
         return False
     for iterm in inst.getITerms():
         net = iterm.getNet()

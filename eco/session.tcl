@@ -2,8 +2,10 @@
 
 # Sourced with eco_in set to the database, and eco_mode to func or shift. The
 # constraints come from the patched tree, since an ECO can add registers to them.
-set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-set_thread_count $threads
+# Keep the count of openroad's -threads unless the flow gives one
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
 if {![info exists eco_mode]} {
   set eco_mode func
 }

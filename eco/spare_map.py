@@ -178,10 +178,11 @@ def remap(cones, liberty, folder, tag="m", yosys="yosys"):
 
 # Free spares
 # A cell is free when every signal input sits on a tie net and its output
-# drives nothing but antenna diodes. A flop is free when its data input is
-# tied and its output feeds only scan inputs and scan-out ports, through the
-# buffers and delay cells that scan shift's hold repair puts on a chain, so
-# the spare flops of the base and the cells that an ECO freed are found alike.
+# drives nothing but antenna diodes, and a spare diode when its pin is tied.
+# A flop is free when its data input is tied and its output feeds only scan
+# inputs and scan-out ports, through the buffers and delay cells that scan
+# shift's hold repair puts on a chain, so the spare flops of the base and the
+# cells that an ECO freed are found alike.
 def tie_value(net):
     if net is None:
         return None
@@ -219,6 +220,11 @@ def feeds_scan_only(net, cells):
 
 def is_free(inst, cells):
     master_name = inst.getMaster().getName()
+    if inst.getMaster().getType() == DIODE_TYPE:
+        if not inst.getName().startswith("spare_"):
+            return False
+        pins = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "SIGNAL"]
+        return bool(pins) and all(tie_value(iterm.getNet()) is not None for iterm in pins)
     cell = cells.get(master_name)
     if cell is None or inst.getMaster().isBlock():
         return False

@@ -333,3 +333,14 @@ by one). An empty cell means that the stage was not reached.
      - 40,992
      - 781,088
      - `r22 <r22-restitch.rst>`_
+   * - r23 base
+     - copy of the tree after 1544931, plan of 64aebc8
+     - development run with spare diodes: flow, closure stage, sign-off (slack, electrical and record failed); ECO 1 on spares through its route stage
+     - -0.010
+     - -0.010
+     - 
+     - 0
+     - 0
+     - 41,236
+     - 783,743
+     - `r23 <r23-diodes.rst>`_

@@ -88,21 +88,24 @@ changes of the metal and via layers alone (*Blonde-CFM specification*,
 section Spare cells and metal-only ECOs). It is not made, and release 1.1
 stays the release. At the current commit:
 
-- The base's flow inserts 1,132 spare cells and their ties in islands at
-  placement, hangs the spare flops on the tree and in the scan chains, and
-  stitches the chains again leaf by leaf after the tree (T9 of the tree's
-  review). The floorplan check in continuous integration holds the placed
-  spares to the plan and fails on a copy with one spare removed and one
-  input untied.
+- The base's flow inserts 1,273 spare cells, antenna diodes among them, and
+  their ties in islands at placement, hangs the spare flops on the tree and
+  in the scan chains, and stitches the chains again leaf by leaf after the
+  tree (T9 of the tree's review). The floorplan check in continuous
+  integration holds the placed spares to the plan and fails on a copy with
+  one spare removed and one input untied.
 - `make check-views` compares the base's and eco2's GDS layer by layer. It
   fails on a copy of the base with one Activ shape added, and on release
   1.1's views, whose eco2 differs on Activ, GatPoly, Cont, pSD and NWell.
-- The ECO stages are the metal-only ones, in development. On run r22's base
-  the apply stage maps ECO 1 onto 259 spares with no cell added, removed,
-  resized or moved, and its rewired nets route with no violation, but the
-  route stage stops on antenna violations of the bound's 2 mm nets, for
-  which the plan has no spare diode or buffer within reach. So `make eco1`,
-  and with it `make signoff`, fails at this commit.
+- The ECO stages are the metal-only ones, in development. On run r23's base
+  ([runs/r23](runs/r23-diodes.rst)) the apply stage maps ECO 1 onto 246
+  logic spares, 12 spare flops and a spare tiehi with no cell added,
+  removed, resized or moved, and the route stage completes by metal alone,
+  two spare diodes clearing the antennas of the bound's long nets. The
+  clamped loop then reads 85.5% of the period with 1.265 ns of slack at slow
+  (79.9% and 1.745 ns in release 1.1). The repair rounds were not finished,
+  and ECO 2 and sign-off of both ECO revisions were not reached, so `make
+  eco1`, and with it `make signoff`, is not known to pass at this commit.
 - Development runs [r21](runs/r21-spares.rst) and
   [r22](runs/r22-restitch.rst) built the base with spares. r22 (commit
   3d4ee55): setup +0.064 ns, hold +0.046 ns, pclk skew over flops 0.344 ns,
@@ -111,8 +114,10 @@ stays the release. At the current commit:
   slew and a capacitance miss of 0.5%, and on the record of the area that
   the spares add. The closure's wider margins mended the slew miss on a copy
   of that base, while one flop's load still read 302.9 fF against 300 fF
-  after the scan-shift round routed its net again. These figures are not a
-  release's.
+  after the scan-shift round routed its net again. Run r23, with the
+  diodes, missed setup by 0.010 ns on the fetch-stream path `in_frame` to
+  `u_input.ready_q_reg` and a memory input's slew by 2%; both are open.
+  These figures are not a release's.
 - The sign-off configurations of `eco1` and `eco2` keep `base_layers`,
   `clock_tree`, `pins`, `pin_order` and `outline` against the routed base
   and make the four cell counts goals of 0. Sign-off holds the layers that

@@ -35,9 +35,18 @@ check then passed 32 of 32:
    FAIL  slack        41 of 42 items passed
          fail setup/func/slow_1p08V_125C: -0.010382 ns (at least 0), in_frame to u_input.ready_q_reg/D; 1 of 11509 endpoints miss, by 0.01038 ns in all
 
+.. code-block:: text
+
+   FAIL  record       15 of 17 items passed
+         fail cell_area_um2: 7.8374e+05, recorded as 7.6508e+05 (within 1.53e+04)
+         fail excepted_endpoints: 584, recorded as 580 (within 0.02)
+   SIGNOFF FAIL blonde_cfm-base (not signed off): 27 passed; failed: slack, electrical, record
+
 The base has 41,236 instances other than fill, of them 1,753 spares and
-ties (4.3%, 18,607 um2), and 326 hold cells. ``r23-base.png`` draws it with
-its spares.
+ties (4.3%, 18,607 um2), and 326 hold cells. Hold is met by +0.057 ns (fast,
+functional mode), the workload takes 89.35 mW and the clock network 29.93
+mW, of which the spares' own power is 0.265 mW, 0.026 mW of it into the
+spare flops' clock pins. ``r23-base.png`` draws it with its spares.
 
 Two of the base's own limits are not yet held by the flow, as in runs r21
 and r22. The fetch-stream path from ``in_frame`` and ``in_first`` to

@@ -338,7 +338,7 @@ by one). An empty cell means that the stage was not reached.
      - development run with spare diodes: flow, closure stage, sign-off (slack, electrical and record failed); ECO 1 on spares through its route stage
      - -0.010
      - -0.010
-     - 
+     - +0.234 / +0.057
      - 0
      - 0
      - 41,236

@@ -225,6 +225,39 @@ proc split_net {net driver masters share} {
   return 1
 }
 
+# Take an ECO's far loads off a base cell's net
+# A spare that an ECO wired to a base net far from its driver loads that
+# driver with its wire: in ECO 2 on run r23's base a spare nand3 in the
+# register island, 230 um away, tapped the context memories' write enable,
+# whose nor3 then took 1.24 ns instead of 0.44 ns on the memory enable's path.
+# A free buffer within reach of the driver takes those loads, so that the
+# driver sees one input beside it. Returns the nets that changed.
+proc isolate_loads {net driver reach} {
+  set source [pin_point $driver]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]]
+        && [distance [pin_point $iterm] $source] > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    return {}
+  }
+  set buffer [take_spare {sg13g2_buf_4 sg13g2_buf_2} $source $reach]
+  if {$buffer eq ""} {
+    return {}
+  }
+  set output [use_spare $buffer]
+  [input_of $buffer] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "$::eco_label: [$buffer getName] takes [llength $far] far spare loads of [$net getName] from its driver"
+  return [list [$net getName] [$output getName]]
+}
+
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -81,17 +81,36 @@ foreach {check iterm} $slew_pins {
 }
 
 # Repair setup on the worst paths
-# A spare cell on the path that stands far from its pins is swapped for a free
-# one of the same type nearer them. Otherwise the longest net of the path is
+# A base net on the path that an ECO spare loads from afar first gets a free
+# buffer beside its driver for those loads. A spare cell on the path that
+# stands far from its pins is swapped for a free one of the same type nearer
+# them. Otherwise the longest net of the path is
 # buffered from its driver onward, if it is longer than 300 um, where a
 # buffer gains more than its own delay.
 foreach item $setup_paths {
   lassign $item endpoint slack outputs
   puts [format "%s: setup %.3f ns at %s" $eco_label $slack $endpoint]
   set done 0
+  foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match spare_* [[$iterm getInst] getName]] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set nets [isolate_loads $net $iterm [expr {80 * $dbu}]]
+    if {[llength $nets]} {
+      foreach name $nets {
+        dict set touched $name 1
+      }
+      set done 1
+      break
+    }
+  }
   set longest ""
   set longest_length 0
   foreach iterm $outputs {
+    if {$done} {
+      break
+    }
     set inst [$iterm getInst]
     if {[string match spare_* [$inst getName]] && [swap_spare $inst]} {
       set done 1
@@ -108,7 +127,15 @@ foreach item $setup_paths {
       }
     }
   }
-  if {!$done && $longest ne "" && $longest_length > 300 * $dbu} {
+  set strength 0
+  if {$longest ne ""} {
+    regexp {_(\d+)$} [[[$longest_driver getInst] getMaster] getName] -> strength
+  }
+  if {!$done && $longest ne "" && $strength >= 8} {
+    # A spare buffer is weaker than such a driver: in the first round on run
+    # r23's base, two spares put after a sg13g2_buf_8 made the path slower.
+    puts "$eco_label: [$longest getName] is driven by a stronger cell than any spare buffer, left"
+  } elseif {!$done && $longest ne "" && $longest_length > 300 * $dbu} {
     foreach name [buffer_long_net $longest $longest_driver] {
       dict set touched $name 1
     }

@@ -20,6 +20,7 @@ TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
 # Pins that a spare flop keeps on its leaf, reset and chain while it is free
 KEPT_PINS = ("CLK", "RESET_B", "SET_B", "SCE", "SCD")
 SCAN_OUT = re.compile(r"scan_out\[\d+\]$")
+LINK_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate\w+|dly\w+)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("base", help="the routed base database")
@@ -88,12 +89,28 @@ def is_free(inst, ties):
         if iterm.isInputSignal() and pin not in KEPT_PINS:
             if net is None or net.getName() not in ties:
                 return False
-        elif iterm.isOutputSignal() and net is not None:
-            loads = [other for other in net.getITerms() if other.getInst() != inst]
-            if any(other.getMTerm().getName() != "SCD" for other in loads):
-                return False
-            if any(not SCAN_OUT.match(bterm.getName()) for bterm in net.getBTerms()):
-                return False
+        elif iterm.isOutputSignal() and net is not None and not scan_only(net, inst):
+            return False
+    return True
+
+
+# Tell a net that reaches only scan data pins and scan outputs
+# A chain link may pass through buffers or delay cells that the shift mode's
+# hold repair or the restitch put on it; they are followed.
+def scan_only(net, driver, depth=0):
+    if any(not SCAN_OUT.match(bterm.getName()) for bterm in net.getBTerms()):
+        return False
+    for other in net.getITerms():
+        if other.getInst() == driver or not other.isInputSignal():
+            continue
+        if other.getMTerm().getName() == "SCD":
+            continue
+        master = other.getInst().getMaster().getName()
+        if depth < 8 and LINK_CELL.match(master):
+            outputs = [o for o in other.getInst().getITerms() if o.isOutputSignal() and o.getNet() is not None]
+            if all(scan_only(o.getNet(), other.getInst(), depth + 1) for o in outputs):
+                continue
+        return False
     return True
 
 

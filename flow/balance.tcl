@@ -83,6 +83,7 @@ foreach pass {1 2} {
 # The target is the latest head's latest sink, so that the heads' latest
 # flops line up and the skew left is the widest head's own spread.
 set ::pads 0
+set ::skews 0
 set_propagated_clock [all_clocks]
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -120,6 +121,23 @@ foreach {pass tolerance share} {1 0.05 0.7 2 0.06 0.7 3 0.06 0.7 4 {} {}} {
   set trims [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkpad_*]]
   puts "cts: balance pass $pass changed $::padded trims, $trims cells in the trims"
 }
+
+# Clock a late-budget flop later
+# The fetch-stream inputs' budgets count from the pixel clock's mean arrival
+# at the registers, about 2.34 ns at slow, while u_input.ready_q_reg sits on
+# the south strip's free head at 1.92 ns. Its paths from in_first and in_frame
+# need 3.4 ns of logic across the array to the south strip and ended between
+# -0.017 and +0.097 ns at sign-off in runs r20 to r24, where no cell on them
+# may be resized by an ECO later. Two buffers in front of its clock pin make
+# it about 0.2 ns later at slow. In run r24 its own paths left 2.86 ns of
+# setup slack from it (to in_ready) and 0.40 ns of hold slack into it at
+# fast, so the shift costs neither. The flop stays a sink of its leaf, behind
+# the buffers, and the leaf keeps its number of loads.
+foreach {flop cells} {u_input.ready_q_reg {sg13g2_buf_2 sg13g2_buf_2}} {
+  insert_pad [[$block findInst $flop] findITerm CLK] $cells clkskew ::skews
+  puts "cts: [llength $cells] buffers in front of $flop/CLK"
+}
+detailed_placement
 check_placement -verbose
 
 write_db $build/5_1_balance.odb

@@ -76,15 +76,18 @@ proc pad_cells {delay} {
 }
 
 # Put a chain of delay cells in front of a tree cell's input
-proc insert_pad {input cells} {
+# A trim's cells are named clkpad_N; other chains take a prefix of their own,
+# with a count of their own, so that the route stage's trims pass them by.
+proc insert_pad {input cells {prefix clkpad} {counter ::pads}} {
+  upvar #0 $counter count
   set block [ord::get_db_block]
   set net [$input getNet]
   lassign [[$input getInst] getLocation] x y
   $input disconnect
   foreach name $cells {
-    incr ::pads
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] clkpad_$::pads]
-    set output [odb::dbNet_create $block clkpad_net_$::pads]
+    incr count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] ${prefix}_$count]
+    set output [odb::dbNet_create $block ${prefix}_net_$count]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output

@@ -21,6 +21,13 @@ source flow/corners.tcl
 source flow/post_route.tcl
 read_db $odb_in
 source $platform/setRC.tcl
+# Estimate every wire from the placement first, so that a net that the repair
+# changes is estimated again from its pins instead of by a wire load model.
+# With only the extracted wires read (to run r24), the repair judged such nets
+# by wire load models and read the fetch-stream path at +0.157 ns once it had
+# swapped pins near it, while sign-off's extraction of the result read it at
+# -0.011 ns.
+estimate_parasitics -placement
 read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
 set ::clock_tree_built 1
@@ -42,21 +49,29 @@ set before [cell_places]
 # Buffer the slew and capacitance misses that repair_design leaves
 # It reported the five hold cells over their capacitance limit in run r13 but
 # changed nothing, since a delay cell has one size and its buffering follows
-# Steiner trees over the array. A macro pin over its slew limit gets a buffer
-# just outside its halo, and a driver over its capacitance limit a buffer
-# beside it.
+# Steiner trees over the array. A macro pin within 10% of its slew limit gets
+# a buffer just outside its halo, and a driver within 10% of its capacitance
+# limit a buffer beside it. The margin is the closure's own: in run r23,
+# repair_design with -slew_margin 10 left a memory input at 0.587 ns against
+# 0.595 ns, and the coupling of the wires that the round routed again took it
+# to 0.607 ns at sign-off.
+set leftover_margin 0.10
 proc buffer_leftovers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach {check kind} {max_slew slew max_capacitance capacitance} {
     set report $::report_dir/leftover_$kind.rpt
-    report_check_types -$check -violators > $report
+    report_check_types -$check -max_count 2000 -digits 4 -no_line_splits > $report
     set channel [open $report]
     set pins {}
     foreach line [split [read $channel] \n] {
-      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-        lappend pins $pin
+      if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+        if {$slack < $::leftover_margin * $limit} {
+          lappend pins $pin
+        }
+      } elseif {[regexp {\((VIOLATED|MET)\)} $line]} {
+        error "closure: line of the $kind report not read: $line"
       }
     }
     close $channel
@@ -115,8 +130,15 @@ if {$mode eq "func"} {
 # while the flow's nominal report read it met. The margin leaves room for an
 # ECO's extra loads on the fetch-stream paths, where no cell may be resized
 # later (run r21 ended at +0.019 ns on in_first with a margin of 0.02 ns).
+# The repair judges the cells that it resizes and the pins that it swaps on
+# the wires of the last route, and sign-off then reads the routed result up
+# to 0.1 ns worse on a long path: in run r23 this round left the fetch-stream
+# path from in_frame to u_input.ready_q_reg at least 0.092 ns, after it had
+# resized three of its cells, and sign-off read it at -0.010 ns. The margin
+# covers that and the 0.03 ns that ECO 1 then costs the path. Pins are not
+# swapped, since a swap leaves the extracted wire's pin nodes on the old pin.
 if {$mode eq "func" && [info exists ::env(CLOSURE_SETUP)]} {
-  repair_timing -setup -setup_margin 0.06 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_pin_swap
   puts [format "closure: setup wns %.3f after its repair" [worst_slack -corner slow -max]]
 }
 repair_timing -hold -hold_margin 0.03

@@ -99,9 +99,12 @@ proc reroute_changed {places label report_dir {suffix ""}} {
 # fast hold path read 54 ps better than sign-off's (run r15). The caller must
 # not write the database afterwards, because extraction drops the router's
 # patches from it.
-proc extract_corners {spef_dir} {
+proc extract_corners {spef_dir {nominal 0}} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  if {$nominal} {
+    write_spef $spef_dir/nominal.spef
+  }
   adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
   write_spef $spef_dir/slow.spef
   adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88

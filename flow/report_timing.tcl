@@ -28,19 +28,25 @@ if {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED)} {
 }
 source $platform/setRC.tcl
 set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
-read_sdc constraints/blonde_cfm_$mode.sdc
 
 # Estimate or extract the wires
-# A routed database is extracted with the kit's rules at nominal, for both corners.
+# A routed database is extracted with the kit's rules and scaled for each
+# corner as the closure extracts it (the route stage's repair reads the
+# nominal extraction that this writes too), and its wires are read before the
+# constraints, whose port budgets count from the registers' mean clock
+# arrival. Until run r23 this report read nominal wires at both corners after
+# the constraints, and read the fetch-stream path 0.074 ns better than
+# sign-off did.
 set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
 if {$parasitics eq "extract"} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $report_dir/nominal.spef
-  read_spef $report_dir/nominal.spef
+  source flow/post_route.tcl
+  extract_corners $report_dir 1
+  read_spef -corner slow $report_dir/slow.spef
+  read_spef -corner fast $report_dir/fast.spef
 } else {
   estimate_parasitics -$parasitics
 }
+read_sdc constraints/blonde_cfm_$mode.sdc
 
 # Check the constraints
 puts "report_timing: checking constraints"

@@ -853,37 +853,42 @@ more, which leaves a reserve for another change of ECO 1's size in the lanes
 after both ECOs. The register block's island holds ECO 1's and ECO 2's cells
 of the south strip once, with about 25% more, because ECO 1 used its first
 island's inverters and ``nor2`` cells up in run r21. A region that runs short
-takes spares from a neighbouring island or the sparse spread.
+takes spares from a neighbouring island or the sparse spread. The context
+island stands beside ``u_context.write_access_reg``, whose write enable's
+weak driver ECO 2's stall flag taps: in ECO 2 on run r23's base the tap from
+the register island, 230 um away, took the memories' enable path to
+-0.81 ns, and no spare buffer stood within 200 um of that driver to take the
+new load (section The metal-only ECO).
 
-============  =====  =====  =========  ======  =====  ======
-Cell          Each   Input  Registers  Output  South  Each
-              lane                                    sparse
-                                                      point
-============  =====  =====  =========  ======  =====  ======
-``inv_1``     36     4      20         3       6      1
-``nand2_1``   28     4      16         3       6      1
-``nor2_1``    20     4      30         2       4      1
-``nand3_1``   6      2      16         1       2
-``a21oi_1``   16     3      12         2       4      1
-``o21ai_1``   18     3      4          2       4      1
-``a22oi_1``   18     2      30         1       2
+============  =====  =====  =========  ======  =====  =======  ======
+Cell          Each   Input  Registers  Output  South  Context  Each
+              lane                                             sparse
+                                                               point
+============  =====  =====  =========  ======  =====  =======  ======
+``inv_1``     36     4      20         3       6      4        1
+``nand2_1``   28     4      16         3       6      2        1
+``nor2_1``    20     4      30         2       4      2        1
+``nand3_1``   6      2      16         1       2      1
+``a21oi_1``   16     3      12         2       4      1        1
+``o21ai_1``   18     3      4          2       4      1        1
+``a22oi_1``   18     2      30         1       2      1
 ``mux2_1``    10     2      15         1       2
 ``xor2_1``    3      1      1          1       2
 ``xnor2_1``   3      1      1          1       2
-``buf_2``     4      2      6          1       2      1
-``buf_4``     2      2      6          1       2      1
-delay cell    6      4      8          1       2      1
-``tiehi``     2      2      6          1       2      1
-diode         4      2      6          1       4      2
+``buf_2``     4      2      6          1       2      2        1
+``buf_4``     2      2      6          1       2      2        1
+delay cell    6      4      8          1       2      2        1
+``tiehi``     2      2      6          1       2      1        1
+diode         4      2      6          1       4      1        2
 ``pclk``      3      6      16         2       6
 flops
 ``reg_clk``                 24
 flops
-============  =====  =====  =========  ======  =====  ======
+============  =====  =====  =========  ======  =====  =======  ======
 
-This makes 1,273 spare cells, 179 in each lane, 217 in the register block, 44
-at the input stage, 24 at the output stage, 52 in the south strip and 11 at
-each of 20 sparse points. Every spare input, a flop's data input included, is
+This makes 1,293 spare cells, 179 in each lane, 217 in the register block, 44
+at the input stage, 24 at the output stage, 52 in the south strip, 20 in the
+context island and 11 at each of 20 sparse points. Every spare input, a flop's data input included, is
 tied by an ``sg13g2_tielo`` of its island, and each tie drives at most eight
 inputs (the kit's fanout limit) within 40 um. The ties are grouped within
 16 um, pin to pin, before legalization, which moved a tie in the dense south
@@ -942,7 +947,10 @@ makes dead are disconnected, and their inputs are tied.
 
 Timing, hold, slew and capacitance are repaired on wires extracted for each
 corner, as sign-off extracts them, by wiring free spares into the paths. A
-free ``buf_2`` or ``buf_4`` splits a long or heavily loaded net, and a free
+free ``buf_2`` or ``buf_4`` within 80 um of a base cell on a failing path
+takes the spares that the ECO wired to that cell's net from afar, so that the
+base driver sees one input beside it. A free ``buf_2`` or ``buf_4`` splits a
+long or heavily loaded net whose driver is weaker than ``buf_8``, and a free
 delay cell or buffer in front of an endpoint repairs hold. No cell is added,
 moved or resized. No diode can be added either, and the global router's
 jumpers cannot be placed on a database that already holds detailed wires, so

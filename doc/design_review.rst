@@ -806,3 +806,26 @@ findings, and the Fix column says what changed.
      - low
      - Rewritten as the table of counts.
      - A docutils build of the documents
+   * - S17
+     - Found by run, not by the review: ECO 2's stall flag taps the context
+       memories' write enable, driven by a ``sg13g2_nor3_1``, with a spare
+       of the register island 230 um away. The driver's delay rose from
+       0.44 ns to 1.24 ns on the path to every context memory's enable
+       (-0.81 ns before the repair, -0.386 ns after it, on run r23's base),
+       and no spare buffer stood within 200 um of it.
+     - high
+     - A context island of 20 spares beside ``u_context.write_access_reg``;
+       the repair's first move on a failing path gives a base driver's far
+       spare loads to a free buffer within 80 um of it.
+     - ECO 2's repair log and sign-off's setup on ``eco2`` (run r24 for the
+       finding)
+   * - S18
+     - Found by run: the ECO repair read ``report_check_types``'s return
+       value, which is empty, so no round found a slew or capacitance miss,
+       and it never looked at fanout. ECO 2 on run r23's base reached
+       sign-off with 8 slew, 3 capacitance and 22 fanout misses.
+     - high
+     - The repair reads the report from a file and fails on a line that it
+       cannot read, splits nets over the fanout limit of eight behind free
+       buffers, and runs a fourth round.
+     - Sign-off's ``electrical`` on ``eco1`` and ``eco2``

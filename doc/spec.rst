@@ -858,7 +858,12 @@ island stands beside ``u_context.write_access_reg``, whose write enable's
 weak driver ECO 2's stall flag taps: in ECO 2 on run r23's base the tap from
 the register island, 230 um away, took the memories' enable path to
 -0.81 ns, and no spare buffer stood within 200 um of that driver to take the
-new load (section The metal-only ECO).
+new load (section The metal-only ECO). The same run found no free buffer
+within reach for nine of the nets that it had to split for the fanout limit,
+nor for a spare flop's 430 fF net, so each lane, the input, output and south
+islands hold two to four more buffers, the register block ten more, since
+ECO 1 alone split 14 of its configuration bus's nets there for the fanout
+limit on run r25's base, and each sparse point a second ``buf_2``.
 
 ============  =====  =====  =========  ======  =====  =======  ======
 Cell          Each   Input  Registers  Output  South  Context  Each
@@ -875,8 +880,8 @@ Cell          Each   Input  Registers  Output  South  Context  Each
 ``mux2_1``    10     2      15         1       2
 ``xor2_1``    3      1      1          1       2
 ``xnor2_1``   3      1      1          1       2
-``buf_2``     4      2      6          1       2      2        1
-``buf_4``     2      2      6          1       2      2        1
+``buf_2``     6      3      12         2       4      2        2
+``buf_4``     4      3      10         2       4      2        1
 delay cell    6      4      8          1       2      2        1
 ``tiehi``     2      2      6          1       2      1        1
 diode         4      2      6          1       4      1        2
@@ -886,9 +891,9 @@ flops
 flops
 ============  =====  =====  =========  ======  =====  =======  ======
 
-This makes 1,293 spare cells, 179 in each lane, 217 in the register block, 44
-at the input stage, 24 at the output stage, 52 in the south strip, 20 in the
-context island and 11 at each of 20 sparse points. Every spare input, a flop's data input included, is
+This makes 1,347 spare cells, 183 in each lane, 227 in the register block, 46
+at the input stage, 26 at the output stage, 56 in the south strip, 20 in the
+context island and 12 at each of 20 sparse points. Every spare input, a flop's data input included, is
 tied by an ``sg13g2_tielo`` of its island, and each tie drives at most eight
 inputs (the kit's fanout limit) within 40 um. The ties are grouped within
 16 um, pin to pin, before legalization, which moved a tie in the dense south

@@ -60,6 +60,7 @@ def tcl(command):
 
 tcl(f"set eco_in {{{arguments.base}}}")
 tcl("source eco/session.tcl")
+tcl("eco_constraints")
 block = openroad.get_db_block()
 database = block.getDataBase()
 dbu = block.getDbUnitsPerMicron()

@@ -70,13 +70,14 @@ $$($(1)_FLOW)/6_2_route.odb: $(STAMPS)/$(1)-route
 
 # Repair with free spares on wires extracted for each corner
 # Each round extracts the last round's result as sign-off extracts it, in the
-# functional mode, then in scan shift, then in the functional mode once more,
+# functional mode, then in scan shift, then in the functional mode twice more,
 # with the patched constraints as the edit wrote them, with the spares' names
-# for the new registers. The last round repairs what the rounds' own
-# rewiring left. The result takes the name that the finish stage reads.
+# for the new registers. The last two rounds repair what the rounds' own
+# rewiring left, such as a buffer that took a long net's loads past the
+# fanout limit. The result takes the name that the finish stage reads.
 $$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-repair
 	previous=$$($(1)_FLOW)/6_2_route.odb; \
-	for round in 1_func 2_shift 3_func; do \
+	for round in 1_func 2_shift 3_func 4_func; do \
 	  mode=$$$${round#*_}; \
 	  result=$$($(1)_FLOW)/6_3_$$$$round.odb; \
 	  ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_MODE=$$$$mode ECO_ODB=$$$$previous \

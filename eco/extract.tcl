@@ -11,6 +11,7 @@ source flow/post_route.tcl
 extract_corners $report_dir
 read_spef -corner slow $report_dir/slow.spef
 read_spef -corner fast $report_dir/fast.spef
+eco_constraints
 
 # Report setup and hold at each corner
 set lines {}

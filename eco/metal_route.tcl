@@ -6,6 +6,7 @@ set eco_label route
 set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
 source eco/session.tcl
+eco_constraints
 source eco/route.tcl
 source eco/metal_spares.tcl
 

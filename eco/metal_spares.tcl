@@ -18,6 +18,9 @@ foreach item [concat [$block getInsts] [$block getNets]] {
   }
 }
 
+# Liberty's fanout limit, which sign-off holds
+set fanout_limit 8
+
 proc restore_marks {} {
   foreach item $::marked {
     $item setDoNotTouch 1
@@ -258,6 +261,58 @@ proc isolate_loads {net driver reach} {
   return [list [$net getName] [$output getName]]
 }
 
+# Split a net over the fanout limit
+# Sign-off holds every output to Liberty's fanout limit of eight loads,
+# antenna diodes apart. The loads that the ECO wired on, and then the
+# farthest, go behind a free buffer near them, eight at most, until the
+# driver has eight loads left; in ECO 2 on run r23's base the bound's
+# buffers drove 18 loads and base nets took up to 12. Returns the nets that
+# changed.
+proc split_fanout {net driver} {
+  set nets {}
+  for {set round 0} {$round < 3} {incr round} {
+    set source [pin_point $driver]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        set own [expr {[string match spare_* [[$iterm getInst] getName]] ? 1 : 0}]
+        lappend loads [list $own [distance [pin_point $iterm] $source] $iterm]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $::fanout_limit} {
+      break
+    }
+    set ordered [lsort -decreasing -real -index 1 $loads]
+    set ordered [lsort -decreasing -integer -index 0 $ordered]
+    set size [expr {min($::fanout_limit, $count - $::fanout_limit + 1)}]
+    set group [lmap item [lrange $ordered 0 [expr {$size - 1}]] {lindex $item 2}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [pin_point $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set middle [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    set box [$net getTermBBox]
+    set buffer [take_spare {sg13g2_buf_4 sg13g2_buf_2} $middle [expr {[$box dx] + [$box dy]}]]
+    if {$buffer eq ""} {
+      puts "$::eco_label: no free buffer for the fanout of [$net getName]"
+      break
+    }
+    set output [use_spare $buffer]
+    [input_of $buffer] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "$::eco_label: [$buffer getName] takes $size of the $count loads of [$net getName]"
+    lappend nets [$net getName] [$output getName]
+  }
+  return $nets
+}
+
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -324,10 +379,21 @@ proc db_pin {pin} {
 
 # Read the pins that a violation report names
 proc violating_pins {check} {
+  # report_check_types writes its report and returns nothing, so the report
+  # goes to a file that is read back. Until run r24 this read its return
+  # value, found no miss in any round, and ECO 2 on run r23's base reached
+  # sign-off with 8 slew, 3 capacitance and 22 fanout misses.
+  set report $::report_dir/violators_$check.rpt
+  report_check_types -$check -violators -digits 4 -no_line_splits > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
   set pins {}
-  foreach line [split [report_check_types -$check -violators] \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+(\s+\S+)?\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "$::eco_label: line of the $check report not read: $line"
     }
   }
   return [lsort -unique $pins]

@@ -11,6 +11,7 @@ source eco/session.tcl
 source eco/route.tcl
 read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
+eco_constraints
 source eco/metal_spares.tcl
 set setup_margin 0.05
 set hold_margin 0.03
@@ -26,7 +27,7 @@ eco_snapshot
 set slew_pins {}
 set setup_paths {}
 if {$eco_mode eq "func"} {
-  foreach check {max_slew max_capacitance} {
+  foreach check {max_fanout max_slew max_capacitance} {
     foreach name [violating_pins $check] {
       lappend slew_pins $check [db_pin [sta_pin $name]]
     }
@@ -49,11 +50,12 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_ma
   set pin [get_property $path endpoint]
   lappend hold_ends [list [get_full_name $pin] [db_pin $pin] [get_property $path slack] [get_property $pin slack_max]]
 }
-puts "$eco_label: [expr {[llength $slew_pins] / 2}] slew or capacitance misses, [llength $setup_paths] setup\
+puts "$eco_label: [expr {[llength $slew_pins] / 2}] slew, capacitance or fanout misses, [llength $setup_paths] setup\
   and [llength $hold_ends] hold endpoints below their margins"
 
-# Split the nets over their slew or capacitance limit
+# Split the nets over their slew, capacitance or fanout limit
 # Only the functional mode repairs them, since scan shift has the same nets.
+# A net over the fanout limit has its loads split behind free buffers.
 # A net longer than 300 um is buffered from its driver onward.
 set touched [dict create]
 foreach {check iterm} $slew_pins {
@@ -71,7 +73,11 @@ foreach {check iterm} $slew_pins {
     continue
   }
   dict set touched [$net getName] 1
-  if {[net_span $net] > 300 * $dbu} {
+  if {$check eq "max_fanout"} {
+    foreach name [split_fanout $net $driver] {
+      dict set touched $name 1
+    }
+  } elseif {[net_span $net] > 300 * $dbu} {
     foreach name [buffer_long_net $net $driver] {
       dict set touched $name 1
     }

@@ -15,7 +15,14 @@ source flow/corners.tcl
 read_db $eco_in
 set ::clock_tree_built 1
 set constraints [expr {[info exists ::env(ECO_CONSTRAINTS)] ? $::env(ECO_CONSTRAINTS) : "constraints"}]
-read_sdc $constraints/blonde_cfm_$eco_mode.sdc
+
+# Read the constraints once the wires are read
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take when they are read. Read before the extracted wires, they
+# made it 0.03 ns later than sign-off's in ECO 1 on run r23's base.
+proc eco_constraints {} {
+  read_sdc $::constraints/blonde_cfm_$::eco_mode.sdc
+}
 source $platform/setRC.tcl
 
 # Route globally on the flow's layers

@@ -57,6 +57,7 @@ set before [cell_places]
 # to 0.607 ns at sign-off.
 set leftover_margin 0.10
 proc buffer_leftovers {} {
+  set buffered [dict create]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -100,6 +101,26 @@ proc buffer_leftovers {} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name closure_buffer_$count -net_name closure_net_$count
+      } elseif {$kind eq "slew" && [$iterm isInputSignal] && [$net getSigType] ne "CLOCK"
+                && ![dict exists $buffered [$net getName]]} {
+        # A cell's input over its slew limit: a strong buffer beside the
+        # net's driver takes the whole net (run r25: the scan enable's buf_2
+        # drove ten clock gates' SCE pins over 690 by 940 um, 2.615 ns).
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+          continue
+        }
+        dict set buffered [$net getName] 1
+        incr count
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name closure_buffer_$count -net_name closure_net_$count
       } else {
         continue
       }
@@ -120,7 +141,12 @@ proc buffer_leftovers {} {
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
+  # The test controls' case analysis stops the timer's slews at the scan
+  # enable's nets, which sign-off still holds to their limits, so the
+  # leftover pass runs without it.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   puts "closure: [buffer_leftovers] leftover buffers"
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # Repair setup on sign-off's wires in the base

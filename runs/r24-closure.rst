@@ -67,7 +67,8 @@ Its own paths leave room to clock it later: in r24a, 2.86 ns of setup slack
 from it (to ``in_ready``) and 0.40 ns of hold slack into it at fast. Commit
 df5e462 therefore puts two ``sg13g2_buf_2`` in front of its clock pin in the
 balance stage (about 0.2 ns at slow), keeps both closure changes and the
-report's extraction, and judges them in the clean build that follows. A run
+report's extraction, and judges them in the clean build that follows (run
+r25). A run
 of that change from the tree stage on r23's placement was stopped in the
 repair after the tree, before routing, so that the clean build could take
 the cores.
@@ -124,8 +125,8 @@ repair itself: its list of slew and capacitance misses read the return
 value of ``report_check_types``, which writes its report and returns
 nothing, so every round found no miss; and it did not look at fanout, while
 the bound's buffers took all 18 loads of their nets and the apply stage
-wired new loads onto base nets that had eight. The working tree after
-commit acc95bd reads the report from a file, fails on a line that it cannot
+wired new loads onto base nets that had eight. Commit 74708d7 reads the
+report from a file, fails on a line that it cannot
 read, splits nets over the fanout limit behind free buffers, runs a fourth
 repair round, and reads the constraints after the extracted wires in every
 ECO session, as the flow's closure does.

@@ -344,3 +344,25 @@ by one). An empty cell means that the stage was not reached.
      - 41,236
      - 783,743
      - `r23 <r23-diodes.rst>`_
+   * - r24 base
+     - copy of the tree after dbfdb15, on r23's route
+     - development run: closure and final timing only (flow's extracted report, no sign-off); ECO 1 and ECO 2 on r23's spares, ECO 2 signed off in part (slack and electrical failed)
+     - -0.017
+     - -0.017
+     - 
+     - 0
+     - 0
+     - 41,260
+     - 784,432
+     - `r24 <r24-closure.rst>`_
+   * - r25 base
+     - acc95bd
+     - clean build: flow, own checks, sign-off of the base (electrical failed); ECO revisions not built
+     - +0.167
+     - 0.0
+     - +0.148 / +0.049
+     - 0
+     - 0
+     - 41,235
+     - 783,540
+     - `r25 <r25-clean-base.rst>`_

@@ -222,7 +222,7 @@ $(VIEWS_BUILD)/base/blonde_cfm.gds: $(STAMPS)/views
 
 $(VIEWS_BUILD)/eco2/blonde_cfm.gds: $(STAMPS)/views-eco2
 	@mkdir -p $(VIEWS_BUILD)/eco2/logs
-	VIEWS_BUILD=$(VIEWS_BUILD)/eco2 FLOW_BUILD=$(BUILD)/eco2/flow VIEWS_CONSTRAINTS=$(BUILD)/eco2/src/constraints \
+	VIEWS_BUILD=$(VIEWS_BUILD)/eco2 FLOW_BUILD=$(BUILD)/eco2/flow VIEWS_CONSTRAINTS=$(BUILD)/eco2/flow/constraints \
 	  $(OPENROAD) -log $(VIEWS_BUILD)/eco2/logs/views.log flow/views.tcl
 
 # Each mode's SDC is read in a session with only the views and the kit, and

@@ -981,6 +981,34 @@ held to the routed base, so the revision that is handed over differs from the
 base in its metal and via layers alone. The ECO report lists the spares that
 each revision uses and those left free, by type and region.
 
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each target is measured by sign-off or the project's own checks and given
+beside release 1.1's figure (run r20). The last column is the latest clean
+build, run r26 at commit 74708d7, which is not a release: every revision's
+sign-off failed there on one memory input's slew (0.653 ns against 0.595 ns)
+that the base's closure left.
+
+========================================  ================  ================  ================
+Figure                                    Target            Release 1.1       Run r26
+========================================  ================  ================  ================
+Base sign-off                             PASS              PASS              FAIL, one slew
+Setup margin, slow                        met               +0.097 ns         +0.155 ns
+Hold margin, every corner                 met               +0.067 ns         +0.038 ns
+pclk skew over flops, slow (own)          at most 0.5 ns    0.438 ns          0.340 ns
+pclk latest flop, slow (own)              at most 2.5 ns    2.295 ns          2.320 ns
+Hold cells                                at most 1,000     390               307
+Power on the workload                     at most 89.75 mW  88.86 mW          89.377 mW
+Clock network power                       at most 30.4 mW   29.78 mW          29.917 mW
+Spares and ties, of placed instances      at most 5%        none              4.89%
+ECO cells added and removed, reports      none              398 and 40        none
+ECO 1 cells added and removed, sign-off   none                                2 and 61
+ECO cells resized and moved               none              0 moved           none
+ECO 1's clamped loop, slow                setup met         79.9%, 1.745 ns   88.2%, 1.029 ns
+eco1 and eco2 sign-off                    PASS              PASS              FAIL (slew, goals)
+========================================  ================  ================  ================
+
 ECO 1, residual clamp
 ---------------------
 

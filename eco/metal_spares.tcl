@@ -126,6 +126,71 @@ proc take_spare {masters point reach} {
 # Remove a tie net that has lost its last load
 # The global router leaves a net of one pin without a guide, and the detailed
 # router then stops on the tie's pin (DRT-0222).
+# A tie keeps one load where it can, since sign-off counts a cell none of
+# whose signal pins is connected as absent: in run r26, 61 ties that ECO 1
+# left without a net counted as removed cells. A free spare's input on another
+# tie of the same kind, within 40 um and leaving that tie a load, moves to it.
+proc keep_tie {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  if {![info exists ::spare_insts]} {
+    set ::spare_insts {}
+    foreach inst [$::block getInsts] {
+      if {[string match spare_* [$inst getName]] && [lsearch -exact $::tie_masters [[$inst getMaster] getName]] < 0} {
+        lappend ::spare_insts $inst
+      }
+    }
+  }
+  set kind [[[$driver getInst] getMaster] getName]
+  set here [center [$driver getInst]]
+  set best ""
+  foreach inst $::spare_insts {
+    set gap [distance [center $inst] $here]
+    if {$gap > 40 * $::dbu || ($best ne "" && $gap >= $best_gap) || ![is_free $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {![$iterm isInputSignal] || $other eq "NULL" || [$other getName] eq [$net getName]} {
+        continue
+      }
+      set loads 0
+      set other_kind ""
+      foreach pin [$other getITerms] {
+        if {[$pin isInputSignal]} {
+          incr loads
+        } elseif {[$pin isOutputSignal]} {
+          set other_kind [[[$pin getInst] getMaster] getName]
+        }
+      }
+      if {$other_kind eq $kind && $loads >= 2} {
+        set best $iterm
+        set best_gap $gap
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  [$best getInst] setDoNotTouch 0
+  [$best getNet] setDoNotTouch 0
+  $net setDoNotTouch 0
+  $best disconnect
+  $best connect $net
+  lappend ::marked [$best getInst]
+  puts [format "%s: %s keeps %s/%s, %.0f um away" $::eco_label [$net getName] [[$best getInst] getName] \
+    [[$best getMTerm] getName] [expr {double($best_gap) / $::dbu}]]
+  return 1
+}
+
 proc drop_unloaded {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -133,6 +198,9 @@ proc drop_unloaded {net} {
     }
   }
   if {[llength [$net getBTerms]]} {
+    return
+  }
+  if {[keep_tie $net]} {
     return
   }
   puts "$::eco_label: [$net getName] lost its last load and is removed"

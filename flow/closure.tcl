@@ -133,21 +133,27 @@ proc buffer_leftovers {} {
 # Repair what the last route left
 # The wires are the ones that sign-off extracts. In
 # the functional mode slew and capacitance are repaired first, hold cells
-# included, and then hold. Scan shift repairs hold only. A second
-# repair_design after the hold cells stopped with RSZ-0074 on their nets.
+# included, and then hold. Scan shift buffers the leftovers and repairs hold.
+# A second repair_design after the hold cells stopped with RSZ-0074 on their
+# nets.
 # The margins leave room for the wires that scan shift's round routes again:
 # in run r22, with margins of 5%, a memory input's slew then read 0.598 ns
 # against 0.595 ns and a flop's load 301.7 fF against 300 fF.
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
-  # The test controls' case analysis stops the timer's slews at the scan
-  # enable's nets, which sign-off still holds to their limits, so the
-  # leftover pass runs without it.
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  puts "closure: [buffer_leftovers] leftover buffers"
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
+# The test controls' case analysis stops the timer's slews at the scan
+# enable's nets, which sign-off still holds to their limits, so the leftover
+# pass runs without it. It runs in both rounds, since the functional round's
+# routes can change a wire that it passed: in run r26 a memory input read
+# 0.408 ns before the closure and 0.653 ns after it, against 0.595 ns, its
+# net's wire having grown from 0.09 to 0.14 pF; the scan-shift round reads
+# the wires extracted after the functional round.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+puts "closure: [buffer_leftovers] leftover buffers"
+set case_value [expr {$mode eq "func" ? 0 : 1}]
+set_case_analysis $case_value [get_ports {scan_en scan_mode}]
 
 # Repair setup on sign-off's wires in the base
 # The repair rounds after routing read nominal wires. In run r17 the second

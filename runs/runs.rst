@@ -366,3 +366,14 @@ by one). An empty cell means that the stage was not reached.
      - 41,235
      - 783,540
      - `r25 <r25-clean-base.rst>`_
+   * - r26
+     - 74708d7
+     - clean build: base, eco1 and eco2 on spares, views, own checks and sign-off of every revision (each failed on one memory input's slew; eco1 on its cell-count goals too)
+     - +0.155
+     - 0.0
+     - +0.108 / +0.038
+     - 0
+     - 0
+     - 41,315
+     - 784,900
+     - `r26 <r26-clean-build.rst>`_

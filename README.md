@@ -86,45 +86,65 @@ Open in release 1.1:
 Release 1.2 designs spare cells into the base and makes ECO 1 and ECO 2
 changes of the metal and via layers alone (*Blonde-CFM specification*,
 section Spare cells and metal-only ECOs). It is not made, and release 1.1
-stays the release. At the current commit:
+stays the release: in the clean build of commit 74708d7 (run r26,
+[runs/r26](runs/r26-clean-build.rst)) every revision's sign-off failed on one
+memory input's slew, 0.653 ns against 0.595 ns, which the base's closure left
+and both ECO revisions keep. The commits after that run repair it in
+the closure's scan-shift round (run r26's record); no clean build of that
+change has been made.
 
-- The base's flow inserts 1,273 spare cells, antenna diodes among them, and
-  their ties in islands at placement, hangs the spare flops on the tree and
-  in the scan chains, and stitches the chains again leaf by leaf after the
-  tree (T9 of the tree's review). The floorplan check in continuous
-  integration holds the placed spares to the plan and fails on a copy with
-  one spare removed and one input untied.
-- `make check-views` compares the base's and eco2's GDS layer by layer. It
-  fails on a copy of the base with one Activ shape added, and on release
-  1.1's views, whose eco2 differs on Activ, GatPoly, Cont, pSD and NWell.
-- The ECO stages are the metal-only ones, in development. On run r23's base
-  ([runs/r23](runs/r23-diodes.rst)) the apply stage maps ECO 1 onto 246
-  logic spares, 12 spare flops and a spare tiehi with no cell added,
-  removed, resized or moved, and the route stage completes by metal alone,
-  two spare diodes clearing the antennas of the bound's long nets. The
-  clamped loop then reads 85.5% of the period with 1.265 ns of slack at slow
-  (79.9% and 1.745 ns in release 1.1). The repair rounds were not finished,
-  and ECO 2 and sign-off of both ECO revisions were not reached, so `make
-  eco1`, and with it `make signoff`, is not known to pass at this commit.
-- Development runs [r21](runs/r21-spares.rst) and
-  [r22](runs/r22-restitch.rst) built the base with spares. r22 (commit
-  3d4ee55): setup +0.064 ns, hold +0.046 ns, pclk skew over flops 0.344 ns,
-  latest flop 2.305 ns, 232 hold cells (390 in 1.1), 89.31 mW, clock network
-  29.89 mW, 1,567 spares and ties of 40,992 instances; sign-off failed on a
-  slew and a capacitance miss of 0.5%, and on the record of the area that
-  the spares add. The closure's wider margins mended the slew miss on a copy
-  of that base, while one flop's load still read 302.9 fF against 300 fF
-  after the scan-shift round routed its net again. Run r23, with the
-  diodes, missed setup by 0.010 ns on the fetch-stream path `in_frame` to
-  `u_input.ready_q_reg` and a memory input's slew by 2%; both are open.
-  These figures are not a release's.
-- The sign-off configurations of `eco1` and `eco2` keep `base_layers`,
-  `clock_tree`, `pins`, `pin_order` and `outline` against the routed base
-  and make the four cell counts goals of 0. Sign-off holds the layers that
-  `[frozen] layers` names unchanged (a stand-in with Metal1 named failed on
-  47 Metal1 changes), so the list names TopVia1, TopMetal1, TopVia2 and
-  TopMetal2, and the job's wording of a list of Metal1 to Metal5 cannot be
-  kept as written.
+| Figure | Target of release 1.2 | Release 1.1 (r20, 4b589fa) | Run r26 (74708d7), not a release |
+|---|---|---|---|
+| Base sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL`, 28 passed; electrical: `u_context.g_bank[2].u_row_b.u_sram/A_DIN[18]` slew 0.653 ns (at most 0.595) |
+| Setup margin, slow (sign-off) | met, reported against +0.097 ns | +0.097 ns | +0.155 ns (`in_frame` to `u_input.ready_q_reg/D`) |
+| Hold margin, every corner (sign-off) | met | +0.067 ns | +0.038 ns (fast, functional mode) |
+| pclk skew over flops, slow (own check) | at most 0.5 ns (check holds 0.45 ns) | 0.438 ns | 0.340 ns |
+| pclk latest flop, slow (own check) | at most 2.5 ns | 2.295 ns | 2.320 ns |
+| Hold cells | at most 1,000 | 390 | 307 |
+| Power on the workload (sign-off) | at most 89.75 mW | 88.86 mW | 89.377 mW, of it the spares 0.265 mW |
+| Clock network power (sign-off) | at most 30.4 mW | 29.78 mW | 29.917 mW, of it 0.026 mW into the spare flops' clock pins |
+| Spares and their ties (floorplan check) | at most 5% of the placed instances | none | 1,347 spares and 510 ties, 1,857 of 37,977 placed instances (4.89%), 19,583 um2, 0.243 uW leakage at typical |
+| Instances other than fill | reported | 39,452 | 41,315, of them 1,857 spares and ties (39,458 for the function) |
+| Scan wire before and after the restitch (flow) | reported | 825,376 um, chains not restitched | 828,405 -> 766,483 um |
+| eco1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 28 passed; electrical (the base's memory input) and goals; frozen 9 of 9, slack and crossings passed |
+| eco1 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 321 added, 29 removed (ECO report) | sign-off: 2 added, 61 removed, 0 resized, 0 moved (below); ECO report: 0, 0, 0, 0 |
+| ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 88.2%, slack 1.029 ns |
+| Spares used by ECO 1 and left (ECO report) | reported | | 295 used, 1,012 free (of them 66 buf_2, 44 buf_4, 61 delay cells, 53 flops) |
+| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 28 passed; electrical (the base's memory input) and goals; frozen 9 of 9 against the base, crossings 7 of 7, slack and DRC passed |
+| eco2 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 77 added, 11 removed (ECO report) | sign-off: 5 added, 77 removed, 0 resized, 0 moved (below); ECO report: 0, 0, 0, 0 |
+| Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 371 used, 936 free; lanes 188 used and 536 free, register block 140 and 81, context island 13 and 6; of the free 57 buf_2, 35 buf_4, 61 delay cells, 43 flops |
+| Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | Metal1 to Metal5 and Via1 to Via4 only (`scripts/gds_layers.py` on r26's views; `make check-views` failed before it on eco2's SDC, below) |
+
+Figures of run r26 come from its recorded sign-off runs (sign-off's), the
+own checks of the same run (own check), its floorplan check, the ECO stages'
+reports and `scripts/clock_power.py` on the base's sign-off run. Open at the
+current commit:
+
+- Every revision's sign-off at one commit from an empty build folder, then
+  `make release`; the closure's fix for the memory input's slew was judged on
+  run r26's route only, where sign-off's timing checks then passed (setup
+  +0.156 ns, hold +0.034 ns).
+- Sign-off counts a cell none of whose signal pins is connected as absent,
+  so the 61 spare ties that ECO 1 left without a load counted as removed and
+  the two spare `tiehi` cells that it connected as added. The commits
+  after run r26 keep each tie on a load and take constants from ties with a
+  net or from spare inverters; on r26's base ECO 1 then kept 46 ties
+  (development run, r26's record). The spare `tiehi` cells, which have no
+  net in the base, are of no use as placed.
+- `make check-views` read eco2's hand-off SDC from the patched sources, which
+  name the stall flag's registers as the RTL does, while on spares they carry
+  the spares' names; the Makefile now takes the ECO's own constraints. It was
+  not run again.
+- The spare buffers are the scarce type: after both ECOs 57 `buf_2` and 35
+  `buf_4` remain, and the repair's isolation and splits took buffers 200 to
+  600 um away on a few nets.
+- The `[frozen] layers` list names TopVia1, TopMetal1, TopVia2 and TopMetal2,
+  not Metal1 to Metal5 and their vias as the job words it: sign-off holds the
+  layers that the list names unchanged (a stand-in with Metal1 named failed on
+  47 Metal1 changes), and `base_layers` holds the front end.
+- Earlier development runs: [r21](runs/r21-spares.rst),
+  [r22](runs/r22-restitch.rst), [r23](runs/r23-diodes.rst),
+  [r24](runs/r24-closure.rst), [r25](runs/r25-clean-base.rst).
 
 The figures below are release 1.1's (run r20, commit 4b589fa).
 
@@ -174,7 +194,7 @@ platform files from `$FLOW_HOME`; nothing of either is copied here.
 | `make prove-window` | patches the sources for ECO 2 and proves by k-induction (SymbiYosys) that the decoded stripe window equals its registered form; the proof must fail on a width that loads in any cycle |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement with the spare cells into `build/flow/` |
 | `make final` | clock tree and its trims, the chains stitched again on the tree, routing, the closure stage on the routed database, fill and the GDS |
-| `make eco1`, `make eco2` | each ECO revision by script on the routed base's spare cells (or on `eco1`'s), metal and vias only, into `build/eco1/` and `build/eco2/` (in development: the route stage stops on antennas) |
+| `make eco1`, `make eco2` | each ECO revision by script on the routed base's spare cells (or on `eco1`'s), metal and vias only, into `build/eco1/` and `build/eco2/`; both completed in run r26 with no cell added, removed, resized or moved by the ECO report's count |
 | `make views` | the hand-off views (abstract with pin antenna areas, Liberty and SPEF by corner, netlists, stand-alone SDC by mode, pin order, GDS) of `base` and `eco2` into `build/views/`; `make check-views` reads each SDC with the views alone, checks two pins' antenna areas and compares the two GDS layer by layer |
 | `make signoff` | the whole flow, both ECOs and the views, then each revision's own checks and `signoff run signoff/blonde_cfm.toml -D variant=REVISION` (`make -j3 -k signoff SIGNOFF_ARGS=--record` runs the revisions side by side and records their figures) |
 | `make release` | `signoff run --release` on each revision, in a run of its own after the recorded one |

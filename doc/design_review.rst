@@ -829,3 +829,16 @@ findings, and the Fix column says what changed.
        cannot read, splits nets over the fanout limit of eight behind free
        buffers, and runs a fourth round.
      - Sign-off's ``electrical`` on ``eco1`` and ``eco2``
+   * - S19
+     - Found by run: sign-off counts a cell none of whose signal pins is
+       connected as absent. In run r26 ECO 1 left 61 spare ties without a
+       load and the ECO stages removed their nets, and it connected two spare
+       ``tiehi`` cells that have no net in the base, so sign-off counted 61
+       cells removed and 2 added, although every cell stood as in the base.
+     - high
+     - A tie that loses its last load takes a free spare's input from a
+       neighbouring tie of its kind within 40 um, and constants come from ties
+       with a net or from spare inverters. On r26's base ECO 1 then read 0
+       added and 8 removed. Open: the eight ties without a free spare near
+       them, and spare ``tiehi`` cells placed without a net.
+     - Sign-off's ``goals`` on ``eco1`` (development run on r26's base)

@@ -1,6 +1,6 @@
-======================================================
+========================================================
 r24: the closure on run r23's route, and ECO 2 on spares
-======================================================
+========================================================
 
 Run r24 repeated the closure, finish and final timing of the base on run
 r23's routed database (``6_route.odb``), in a folder of its own, with the

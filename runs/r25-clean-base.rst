@@ -1,6 +1,6 @@
-==================================================
+====================================================================
 r25: clean build of commit acc95bd, base signed off but for one slew
-==================================================
+====================================================================
 
 Run r25 began ``make -j3 -k signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
 clean clone of commit acc95bd with an empty build folder. It built the

@@ -1,6 +1,6 @@
-=========================================================
+================================================================
 r26: clean build of commit 74708d7, base and both ECOs on spares
-=========================================================
+================================================================
 
 Run r26 is ``make -j3 -k signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
 clean clone of commit 74708d7 with an empty build folder, started at 00:35
@@ -48,9 +48,9 @@ of 3.
 The one miss is a memory input that the closure's functional round left at
 0.408 ns and whose net its own rerouting lengthened: the wire read 0.09 pF
 before the closure and 0.14 pF after it (slew 0.653 ns). The leftover pass
-ran only in the functional round, before that routing. The working tree
-after this run runs it in the scan-shift round too, on the wires extracted
-after the functional round.
+ran only in the functional round, before that routing. Commit 2d21414 runs
+it in the scan-shift round too, on the wires extracted after the functional
+round.
 
 The closure's fix on r26's route
 --------------------------------
@@ -97,8 +97,8 @@ counted 61 cells removed and 2 added. The two lists of cells whose signal
 pins are all unconnected differ by exactly these: 61 ``sg13g2_tielo`` spare
 ties lost their last load to the ECO, and the ECO stages removed their nets,
 while two spare ``sg13g2_tiehi`` cells, which have no net in the base, were
-connected to give constants. The working tree after this run keeps every
-tie on a net with a load, moving a free spare's input from a neighbouring
+connected to give constants. Commit 2d21414 keeps every tie on a net with
+a load, moving a free spare's input from a neighbouring
 tie of the same kind within 40 um, and takes a constant 1 from a tie that
 already has a net, or from a spare inverter on a low tie. The spare
 ``tiehi`` cells are then of no use as they are placed.
@@ -147,3 +147,26 @@ not run again. ``scripts/gds_layers.py`` on the two views' GDS, run by hand:
    gds_layers: PASS, only Metal1 to Metal5 and Via1 to Via4 differ
 
 The run took 134 minutes, from an empty build folder to the last sign-off.
+
+ECO 1 with the ties kept, on r26's base
+---------------------------------------
+
+The ECO stages of commit 2d21414's working tree ran ECO 1 again on r26's
+routed base in a development folder (``make eco1 ECO_BASE=... THREADS=6``),
+and ``signoff run ... -D variant=eco1 --only frozen,goals`` judged it:
+
+.. code-block:: text
+
+   apply:  2 nets left without a load removed, 46 ties kept with a free spare's input
+           spare_registers_inv_8 drives a constant 1, 84 um from spare_registers_ff_reg_clk_11/RESET_B
+   count:  0 added, removed, resized or moved; spares: 296 used, 1011 free
+   timing: func slow setup wns +0.150, fast hold wns +0.037; loop 7.753 ns of 8.695 ns, 89.2%, slack 0.942 ns
+   PASS  frozen       9 of 9 items passed
+   FAIL  goals        3 of 7 items passed
+         fail frozen_cells_removed: 8 (at most 0)
+   figures: frozen_cells_added=0 frozen_cells_removed=8 frozen_cells_resized=0 frozen_cells_moved=0
+
+(The goals of the bench and the outline had no figure in a run limited to
+these two groups and are not counted here.) Eight ties, in lane 2's island
+and the register block's, still lost their last load: no free spare of
+another tie of their kind stood within 40 um of them.

@@ -128,7 +128,9 @@ current commit:
   so the 61 spare ties that ECO 1 left without a load counted as removed and
   the two spare `tiehi` cells that it connected as added. The commits
   after run r26 keep each tie on a load and take constants from ties with a
-  net or from spare inverters; on r26's base ECO 1 then kept 46 ties
+  net or from spare inverters; on r26's base ECO 1 then kept 46 ties, and
+  sign-off counted 0 added and 8 removed: eight ties in lane 2's and the
+  register block's islands had no free spare within 40 um to keep
   (development run, r26's record). The spare `tiehi` cells, which have no
   net in the base, are of no use as placed.
 - `make check-views` read eco2's hand-off SDC from the patched sources, which

@@ -287,7 +287,8 @@ prove-window: $(BUILD)/eco2/src/patched
 	@echo "prove-window: PASS, the decoded window equals the registered form in every reachable cycle"
 
 # Floorplan and scan targets of the placed design
-# The check must also fail on a copy with one spare untied and one removed.
+# The check must also fail on a copy with one spare untied, one removed and
+# one spare tie high cut from its load.
 test-floorplan: $(FLOW_BUILD)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb --scan
 	openroad -python -no_splash -exit tests/spares/break_spares.py $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place_broken.odb
@@ -298,7 +299,9 @@ test-floorplan: $(FLOW_BUILD)/3_place.odb
 	  grep -q "^FAIL spare count" $(FLOW_BUILD)/check_floorplan_broken.log \
 	    || { echo "test-floorplan: FAIL, the removed spare was not caught"; exit 1; }; \
 	  grep -q "^FAIL spare ties" $(FLOW_BUILD)/check_floorplan_broken.log \
-	    || { echo "test-floorplan: FAIL, the untied input was not caught"; exit 1; }
+	    || { echo "test-floorplan: FAIL, the untied input was not caught"; exit 1; }; \
+	  grep -q "^FAIL spare tie reach" $(FLOW_BUILD)/check_floorplan_broken.log \
+	    || { echo "test-floorplan: FAIL, the spare tie high without a load was not caught"; exit 1; }
 	rm -f $(FLOW_BUILD)/3_place_broken.odb
 	@echo "test-floorplan: PASS, and the broken copy failed as it must"
 

@@ -129,7 +129,12 @@ proc take_spare {masters point reach} {
 # A tie keeps one load where it can, since sign-off counts a cell none of
 # whose signal pins is connected as absent: in run r26, 61 ties that ECO 1
 # left without a net counted as removed cells. A free spare's input on another
-# tie of the same kind, within 40 um and leaving that tie a load, moves to it.
+# tie that keeps a load moves to it, in the order that eco/apply.py takes:
+# first an input on a tie of the same kind within 40 um; then, within 40 um,
+# an input of a free spare logic cell or diode on a tie of the other kind,
+# whose output is open so that the constant it sees drives nothing; then
+# either within 120 um. A tie's wire carries no timing and its output is a
+# transistor's drain, so a longer wire costs only routing.
 proc keep_tie {net} {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -151,11 +156,13 @@ proc keep_tie {net} {
   set kind [[[$driver getInst] getMaster] getName]
   set here [center [$driver getInst]]
   set best ""
+  set best_rank {}
   foreach inst $::spare_insts {
     set gap [distance [center $inst] $here]
-    if {$gap > 40 * $::dbu || ($best ne "" && $gap >= $best_gap) || ![is_free $inst]} {
+    if {$gap > 120 * $::dbu || ![is_free $inst]} {
       continue
     }
+    set logic [expr {[$inst findITerm CLK] eq "NULL"}]
     foreach iterm [$inst getITerms] {
       set other [$iterm getNet]
       if {![$iterm isInputSignal] || $other eq "NULL" || [$other getName] eq [$net getName]} {
@@ -170,10 +177,19 @@ proc keep_tie {net} {
           set other_kind [[[$pin getInst] getMaster] getName]
         }
       }
-      if {$other_kind eq $kind && $loads >= 2} {
+      if {$loads < 2 || [lsearch -exact $::tie_masters $other_kind] < 0} {
+        continue
+      }
+      set crossed [expr {$other_kind ne $kind}]
+      if {$crossed && !$logic} {
+        continue
+      }
+      set rank [list [expr {$gap > 40 * $::dbu}] $crossed $gap]
+      if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] || ([lindex $rank 0] == [lindex $best_rank 0]
+          && ([lindex $rank 1] < [lindex $best_rank 1]
+              || ([lindex $rank 1] == [lindex $best_rank 1] && $gap < [lindex $best_rank 2])))} {
         set best $iterm
-        set best_gap $gap
-        break
+        set best_rank $rank
       }
     }
   }
@@ -186,8 +202,9 @@ proc keep_tie {net} {
   $best disconnect
   $best connect $net
   lappend ::marked [$best getInst]
-  puts [format "%s: %s keeps %s/%s, %.0f um away" $::eco_label [$net getName] [[$best getInst] getName] \
-    [[$best getMTerm] getName] [expr {double($best_gap) / $::dbu}]]
+  puts [format "%s: %s keeps %s/%s, %.0f um away%s" $::eco_label [$net getName] [[$best getInst] getName] \
+    [[$best getMTerm] getName] [expr {double([lindex $best_rank 2]) / $::dbu}] \
+    [expr {[lindex $best_rank 1] ? ", of the other kind" : ""}]]
   return 1
 }
 

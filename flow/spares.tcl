@@ -363,6 +363,7 @@ foreach region $regions {
   set region_ties 0
   foreach centre $groups {
     set cells {}
+    set highs {}
     foreach type $types {
       set master [$db findMaster [dict get $type cell]]
       if {$master eq "NULL"} {
@@ -391,6 +392,9 @@ foreach region $regions {
       } else {
         set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         lappend untouched $inst
+        if {[$master getName] eq "sg13g2_tiehi"} {
+          lappend highs $inst
+        }
         if {![llength $inputs]} {
           continue
         }
@@ -468,6 +472,56 @@ foreach region $regions {
       $net setDoNotTouch 1
       incr tie_count
       incr region_ties
+    }
+
+    # Give each spare tie high a load
+    # Sign-off counts a cell none of whose signal pins is connected as absent,
+    # so a spare tie high without a net would count as an added cell once an
+    # ECO connected it (run r26). It drives the input of the nearest spare
+    # logic cell whose low tie keeps another load. That cell's output is open,
+    # so the constant that it sees drives nothing, and the ECO can take the
+    # tie's output for a constant 1 or give it to a spare that it frees.
+    foreach high $highs {
+      set output [$high findITerm L_HI]
+      lassign [$output getAvgXY] found high_x high_y
+      set best ""
+      foreach entry $made {
+        foreach iterm [lindex $entry 1] {
+          set net [$iterm getNet]
+          set cell [$iterm getInst]
+          if {$net eq "NULL" || [$cell findITerm CLK] ne "NULL" || [[$cell getMaster] getType] eq "CORE_ANTENNACELL"
+              || [llength [$net getITerms]] < 3} {
+            continue
+          }
+          set low_driver ""
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set low_driver [[$other getInst] getMaster]
+            }
+          }
+          if {$low_driver ne $tie_master} {
+            continue
+          }
+          lassign [$iterm getAvgXY] found x y
+          set distance [expr {abs($x - $high_x) + abs($y - $high_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $iterm
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "spares: no spare logic input for [$high getName]"
+      }
+      set net [odb::dbNet_create $spare_block spare_tiehi_net_[string range [$high getName] 6 end]]
+      set low [$best getNet]
+      $low setDoNotTouch 0
+      $best disconnect
+      $low setDoNotTouch 1
+      $output connect $net
+      $best connect $net
+      $net setDoNotTouch 1
+      set tie_reach [expr {max($tie_reach, $best_distance / double($dbu))}]
     }
   }
   puts "spares: $name has [tcl::mathfunc::round [tcl::mathop::+ 0 {*}[dict values $number]]] spare cells"

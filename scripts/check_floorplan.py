@@ -28,6 +28,7 @@ CONTEXT_NAME = re.compile(r"u_context\W+g_bank\[(\d)\]\W+u_row_([ab])\W+u_sram$"
 ERROR_NAME = re.compile(r"u_error\W+g_bank\[(\d)\]\W+u_ram\W+u_sram$")
 SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_([a-z0-9_]+)_(\d+)$")
 SPARE_TIE_NAME = re.compile(r"^spare_tie_([a-z0-9]+)_(\d+)$")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 TIE_FANOUT = 8
 TIE_REACH_UM = 40.0
 ISLAND_REACH_UM = 150.0
@@ -468,6 +469,8 @@ open_problems = []
 for inst, (region, spare_type, _) in spares.items():
     if spare_type in flop_types:
         inputs = [inst.findITerm("D")]
+    elif inst.getMaster().getName() in TIE_CELLS:
+        continue
     else:
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
         for iterm in inst.getITerms():
@@ -477,20 +480,23 @@ for inst, (region, spare_type, _) in spares.items():
         net = iterm.getNet()
         drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
         if net is None or net.getBTerms() or len(drivers) != 1 \
-                or not drivers[0].getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+                or not drivers[0].getMaster().getName() in TIE_CELLS:
             untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
         else:
             tied_inputs.append(iterm)
 report("spare ties", bool(tied_inputs) and not untied,
        f"{len(tied_inputs)} spare inputs on tie nets, {len(untied)} not" + (f": {untied[:5]}" if untied else ""))
+spare_ties = [inst for inst in spares if inst.getMaster().getName() in TIE_CELLS]
 report("spare outputs", not open_problems,
-       f"outputs of {sum(1 for t in spares.values() if t[1] not in flop_types)} spare logic cells open"
+       f"outputs of {sum(1 for t in spares.values() if t[1] not in flop_types) - len(spare_ties)} spare logic cells open"
        + (f"; connected: {open_problems[:5]}" if open_problems else ""))
 
 # Check each tie's fanout and reach
+# The spare ties of the plan drive a load too, since sign-off counts a cell
+# none of whose signal pins is connected as absent.
 tie_problems = []
 worst_reach = 0.0
-for tie in ties:
+for tie in ties + spare_ties:
     output = next((iterm for iterm in tie.getITerms() if iterm.isOutputSignal()), None)
     net = output.getNet() if output is not None else None
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
@@ -504,7 +510,7 @@ for tie in ties:
         if reach > TIE_REACH_UM:
             tie_problems.append(f"{tie.getName()} {reach:.1f} um from {load.getInst().getName()}")
 report("spare tie reach", bool(ties) and not tie_problems,
-       f"{len(ties)} ties, each driving 1 to {TIE_FANOUT} inputs, the farthest {worst_reach:.1f} um away "
+       f"{len(ties)} ties and {len(spare_ties)} spare ties, each driving 1 to {TIE_FANOUT} inputs, the farthest {worst_reach:.1f} um away "
        f"(at most {TIE_REACH_UM:.0f}, pin to pin)" + (f"; {tie_problems[:5]}" if tie_problems else ""))
 
 # Check that repair left the spare logic and its ties alone

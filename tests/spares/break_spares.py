@@ -29,5 +29,15 @@ for iterm in removed.getITerms():
 odb.dbInst.destroy(removed)
 print("break_spares: removed spare_output_inv_0")
 
+# Leave one spare tie high without its load
+high = block.findInst("spare_lane0_tiehi_0")
+if high is None or high.findITerm("L_HI").getNet() is None:
+    print("break_spares: FAIL, no spare_lane0_tiehi_0 with a net in " + source)
+    sys.exit(1)
+high.setDoNotTouch(False)
+high.findITerm("L_HI").getNet().setDoNotTouch(False)
+high.findITerm("L_HI").disconnect()
+print("break_spares: cut spare_lane0_tiehi_0 from its load")
+
 odb.write_db(database, target)
 print(f"break_spares: wrote {target}")

@@ -680,7 +680,10 @@ findings, and the Fix column says what changed.
      - high
      - The own clock-tree check holds the input and register islands'
        spare flops within 0.25 ns of the port registers' mean arrival at
-       each corner, from the base on.
+       each corner, from the base on. In run r27 the register island's
+       spares stood 0.292 ns early at slow, on the register block's early
+       head, and the check failed; two buffers between each of their leaves
+       and them now clock them about 0.2 ns later.
      - Own clock-tree check on the bases of runs r21 and r22, seen to fail
        with a window of 0.2 ns; planned: sign-off's port-register skew on
        ``eco1`` and ``eco2``
@@ -712,8 +715,9 @@ findings, and the Fix column says what changed.
      - Only the register island had ``tiehi`` cells, while a flop without
        a reset and a gate used as a smaller one need a constant 1.
      - medium
-     - Every island and sparse point holds unloaded ``tiehi`` spares, and
-       the text gives the tie counts.
+     - Every island and sparse point holds ``tiehi`` spares, each driving
+       one spare logic input in the base (row S19), and the text gives the
+       tie counts.
      - Floorplan check (spare count)
    * - S6
      - ECO 2's ten registers had no island: six ``pclk`` flops against the

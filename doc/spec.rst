@@ -834,9 +834,12 @@ The logic spares are the simple types onto which ABC maps any cone, all of
 drive 1: ``inv_1``, ``nand2_1``, ``nor2_1``, ``nand3_1``, ``a21oi_1``,
 ``o21ai_1``, ``a22oi_1``, ``mux2_1``, ``xor2_1`` and ``xnor2_1``. The
 ``buf_2`` and ``buf_4`` spares split long or heavily loaded nets, and the
-``dlygate4sd3_1`` spares repair hold. Spare ``tiehi`` cells drive nothing in
-the base and give a constant 1 where an ECO needs one, such as the reset pin
-of a flop without a reset. The spare antenna diodes (``sg13g2_antennanp``)
+``dlygate4sd3_1`` spares repair hold. Spare ``tiehi`` cells give a constant
+1 where an ECO needs one, such as the reset pin of a flop without a reset.
+Each drives one input of the nearest spare logic cell in the base, taken
+from a low tie that keeps another load, because sign-off counts a cell none
+of whose signal pins is connected as absent, and a ``tiehi`` without a net
+would count as an added cell once an ECO connected it. The spare antenna diodes (``sg13g2_antennanp``)
 repair an antenna on a long ECO wire, since no diode can be added later, and
 the sparse points carry them across the south strip and the channels. The
 spare flops are ``sg13g2_sdfrbpq_1``, the scan
@@ -894,8 +897,9 @@ flops
 This makes 1,347 spare cells, 183 in each lane, 227 in the register block, 46
 at the input stage, 26 at the output stage, 56 in the south strip, 20 in the
 context island and 12 at each of 20 sparse points. Every spare input, a flop's data input included, is
-tied by an ``sg13g2_tielo`` of its island, and each tie drives at most eight
-inputs (the kit's fanout limit) within 40 um. The ties are grouped within
+tied by an ``sg13g2_tielo`` of its island, apart from the one input that
+each spare ``tiehi`` drives, and each tie drives at most eight inputs (the
+kit's fanout limit) within 40 um. The ties are grouped within
 16 um, pin to pin, before legalization, which moved a tie in the dense south
 strip by up to 20 um (36 um in all in the placement of commit 3d4ee55).
 Spares and ties together must stay within 5% of the base's placed instances.
@@ -927,7 +931,12 @@ domain's reset, its scan enable on ``scan_en`` and its data input on a tie.
 Each island's spare flops of one clock form one run of consecutive links in a
 scan chain. Because an ECO flop takes a spare that is already a sink and a
 link, it needs no new sink and no new link, and the ECO script never picks a
-leaf. A synchronizer's two stages take two consecutive spares of one run, so
+leaf. The register island's ``pclk`` spares stand on the register block's
+early head, about 2.0 ns at slow against the port registers' mean of 2.21 to
+2.28 ns (runs r26 and r27), so two ``buf_2`` between each of their leaves and
+them make them about 0.2 ns later, inside the port-register window that an
+ECO register ending a port path must meet. Their data inputs are tied, so no
+function path sees the shift until an ECO takes one. A synchronizer's two stages take two consecutive spares of one run, so
 that the first stage feeds only the second. An unused spare flop toggles its
 clock pin at every edge and holds 0, and its output reaches only the next
 link's scan input.
@@ -949,6 +958,15 @@ reset pin moves only when the register has another reset, and a register
 without a reset moves it to a tie high. A constant input goes to a tie
 within 30 um that drives fewer than eight inputs. The cells that the patch
 makes dead are disconnected, and their inputs are tied.
+
+A tie keeps at least one load through every ECO, since sign-off would count
+a tie without a net as a removed cell. When an ECO takes a tie's last load,
+a free spare's input on another tie that keeps a load moves to it: first an
+input on a tie of the same value within 40 um, then within 40 um an input of
+a free spare logic cell or diode on a tie of the other value (its output is
+open, so the constant that it sees drives nothing), then either within
+120 um. A tie's wire carries no timing and its output is a transistor's
+drain, so the longer wire costs only routing.
 
 Timing, hold, slew and capacitance are repaired on wires extracted for each
 corner, as sign-off extracts them, by wiring free spares into the paths. A

@@ -137,6 +137,29 @@ foreach {flop cells} {u_input.ready_q_reg {sg13g2_buf_2 sg13g2_buf_2}} {
   insert_pad [[$block findInst $flop] findITerm CLK] $cells clkskew ::skews
   puts "cts: [llength $cells] buffers in front of $flop/CLK"
 }
+
+# Clock the register island's spare flops with the port registers
+# An ECO register that takes one of them may end a port path, and must then
+# arrive within sign-off's port-register window of 300 ps about the mean, which
+# the own clock-tree check holds at 0.25 ns (design review S2). They stand on
+# the register block's early head, about 2.0 ns at slow against a mean of 2.21
+# ns in run r26 and 2.28 ns in run r27, where the check failed at 0.292 ns.
+# Two buffers between each leaf and its spare flops make them about 0.2 ns
+# later at slow. Their data inputs are tied, so no function path sees the
+# shift until an ECO takes one, and the shift-mode hold repair that follows
+# mends their chain links. Each leaf keeps its number of loads or fewer.
+set island_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_registers_ff_pclk_* [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    dict lappend island_leaves [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+dict for {leaf pins} $island_leaves {
+  insert_shared_pad $pins {sg13g2_buf_2 sg13g2_buf_2} clkskew ::skews
+  puts "cts: 2 buffers between $leaf and [llength $pins] spare flops of the register island"
+}
+
 detailed_placement
 check_placement -verbose
 

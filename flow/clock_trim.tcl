@@ -79,11 +79,25 @@ proc pad_cells {delay} {
 # A trim's cells are named clkpad_N; other chains take a prefix of their own,
 # with a count of their own, so that the route stage's trims pass them by.
 proc insert_pad {input cells {prefix clkpad} {counter ::pads}} {
+  insert_shared_pad [list $input] $cells $prefix $counter
+}
+
+# Put one chain in front of several inputs of one net
+# The chain stands at the inputs' centre and drives them all.
+proc insert_shared_pad {inputs cells prefix counter} {
   upvar #0 $counter count
   set block [ord::get_db_block]
-  set net [$input getNet]
-  lassign [[$input getInst] getLocation] x y
-  $input disconnect
+  set net [[lindex $inputs 0] getNet]
+  set x_sum 0
+  set y_sum 0
+  foreach input $inputs {
+    lassign [[$input getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    $input disconnect
+  }
+  set x [expr {$x_sum / [llength $inputs]}]
+  set y [expr {$y_sum / [llength $inputs]}]
   foreach name $cells {
     incr count
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] ${prefix}_$count]
@@ -95,7 +109,9 @@ proc insert_pad {input cells {prefix clkpad} {counter ::pads}} {
     $inst setPlacementStatus PLACED
     set net $output
   }
-  $input connect $net
+  foreach input $inputs {
+    $input connect $net
+  }
 }
 
 # Find the head behind a trim's chain

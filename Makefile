@@ -162,8 +162,9 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/route
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_route_eco.log flow/route_eco.tcl
 
 # The last violations are repaired on the routed database, on wires extracted
-# for each corner as sign-off extracts them, first in the functional mode and
-# then in scan shift, and only the nets that changed are routed again.
+# for each corner as sign-off extracts them, first in the functional mode,
+# then in scan shift, then the functional mode's hold alone, and only the
+# nets that changed are routed again.
 $(FLOW_BUILD)/6_closed.odb: $(STAMPS)/closure
 	EXTRACT_ODB=$(FLOW_BUILD)/6_route.odb EXTRACT_DIR=$(FLOW_BUILD)/reports/6_7_extract \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_7_extract.log flow/extract_corners.tcl
@@ -171,8 +172,12 @@ $(FLOW_BUILD)/6_closed.odb: $(STAMPS)/closure
 	  CLOSURE_SPEF_DIR=$(FLOW_BUILD)/reports/6_7_extract $(OPENROAD) -log $(FLOW_BUILD)/logs/6_7_func.log flow/closure.tcl
 	EXTRACT_ODB=$(FLOW_BUILD)/6_7_func.odb EXTRACT_DIR=$(FLOW_BUILD)/reports/6_8_extract \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_8_extract.log flow/extract_corners.tcl
-	CLOSURE_IN=$(FLOW_BUILD)/6_7_func.odb CLOSURE_OUT=$@ CLOSURE_MODE=shift \
+	CLOSURE_IN=$(FLOW_BUILD)/6_7_func.odb CLOSURE_OUT=$(FLOW_BUILD)/6_8_shift.odb CLOSURE_MODE=shift \
 	  CLOSURE_SPEF_DIR=$(FLOW_BUILD)/reports/6_8_extract $(OPENROAD) -log $(FLOW_BUILD)/logs/6_8_shift.log flow/closure.tcl
+	EXTRACT_ODB=$(FLOW_BUILD)/6_8_shift.odb EXTRACT_DIR=$(FLOW_BUILD)/reports/6_9_extract \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_9_extract.log flow/extract_corners.tcl
+	CLOSURE_IN=$(FLOW_BUILD)/6_8_shift.odb CLOSURE_OUT=$@ CLOSURE_MODE=func CLOSURE_HOLD_ONLY=1 \
+	  CLOSURE_SPEF_DIR=$(FLOW_BUILD)/reports/6_9_extract $(OPENROAD) -log $(FLOW_BUILD)/logs/6_9_hold.log flow/closure.tcl
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(STAMPS)/final
 	@mkdir -p $(FLOW_BUILD)/logs

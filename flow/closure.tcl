@@ -139,8 +139,14 @@ proc buffer_leftovers {} {
 # The margins leave room for the wires that scan shift's round routes again:
 # in run r22, with margins of 5%, a memory input's slew then read 0.598 ns
 # against 0.595 ns and a flop's load 301.7 fF against 300 fF.
+# The last round repairs hold alone (CLOSURE_HOLD_ONLY = 1), on the wires
+# extracted after the scan-shift round, since each round's rerouting moves
+# the functional mode's hold too: in run r27 a context memory's data input
+# ended the functional round at -0.023 ns at fast, after its repair to a
+# margin of 0.03 ns on the wires before it, and sign-off read -0.019 ns.
+set hold_only [expr {[info exists ::env(CLOSURE_HOLD_ONLY)] && $::env(CLOSURE_HOLD_ONLY)}]
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$mode eq "func" && !$hold_only} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 # The test controls' case analysis stops the timer's slews at the scan
@@ -150,10 +156,12 @@ if {$mode eq "func"} {
 # 0.408 ns before the closure and 0.653 ns after it, against 0.595 ns, its
 # net's wire having grown from 0.09 to 0.14 pF; the scan-shift round reads
 # the wires extracted after the functional round.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-puts "closure: [buffer_leftovers] leftover buffers"
-set case_value [expr {$mode eq "func" ? 0 : 1}]
-set_case_analysis $case_value [get_ports {scan_en scan_mode}]
+if {!$hold_only} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  puts "closure: [buffer_leftovers] leftover buffers"
+  set case_value [expr {$mode eq "func" ? 0 : 1}]
+  set_case_analysis $case_value [get_ports {scan_en scan_mode}]
+}
 
 # Repair setup on sign-off's wires in the base
 # The repair rounds after routing read nominal wires. In run r17 the second
@@ -169,7 +177,7 @@ set_case_analysis $case_value [get_ports {scan_en scan_mode}]
 # resized three of its cells, and sign-off read it at -0.010 ns. The margin
 # covers that and the 0.03 ns that ECO 1 then costs the path. Pins are not
 # swapped, since a swap leaves the extracted wire's pin nodes on the old pin.
-if {$mode eq "func" && [info exists ::env(CLOSURE_SETUP)]} {
+if {$mode eq "func" && [info exists ::env(CLOSURE_SETUP)] && !$hold_only} {
   repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_pin_swap
   puts [format "closure: setup wns %.3f after its repair" [worst_slack -corner slow -max]]
 }

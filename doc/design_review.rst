@@ -843,6 +843,23 @@ findings, and the Fix column says what changed.
      - A tie that loses its last load takes a free spare's input from a
        neighbouring tie of its kind within 40 um, and constants come from ties
        with a net or from spare inverters. On r26's base ECO 1 then read 0
-       added and 8 removed. Open: the eight ties without a free spare near
-       them, and spare ``tiehi`` cells placed without a net.
-     - Sign-off's ``goals`` on ``eco1`` (development run on r26's base)
+       added and 8 removed, the eight being ties with no free spare of their
+       kind within 40 um. A tie may now also take, within 40 um, the input of
+       a free spare logic cell or diode on a tie of the other kind, or either
+       within 120 um, and each spare ``tiehi`` drives one spare input in the
+       base. On r26's base both ECOs then read 0 added, 0 removed, 0 resized
+       and 0 moved (development run on r26's base, in run r27's record).
+     - Sign-off's ``frozen`` and ``goals`` on ``eco1`` and ``eco2``
+       (development runs on r26's base); floorplan check (spare tie reach)
+       on run r27's base
+   * - S20
+     - Found by run: each closure round's rerouting moves hold on the paths
+       beside the nets that it changes. In run r27 a context memory's data
+       input (``u_context.write_upper[28]_reg`` to ``A_DIN[28]``) ended the
+       functional round at -0.023 ns at fast after that round had repaired
+       hold to 0.03 ns on the wires before it, and the scan-shift round does
+       not judge the functional mode; sign-off read -0.019 ns.
+     - high
+     - The closure ends with a round that repairs the functional mode's hold
+       alone, on the wires extracted after the scan-shift round.
+     - Sign-off's ``slack`` on the base (run r29)

@@ -733,10 +733,15 @@ a buffer in front of a macro pin or behind a driver that is still over its
 limit, repairs setup (in the base), and repairs hold with a margin of 30 ps.
 The setup repair is needed because the rounds after routing read nominal
 wires, on which a long enable net with weak buffers read met while sign-off
-read it 0.84 ns short (run r17). In scan shift it repairs hold.
-After each mode the wires of every net whose pins moved or changed are removed,
-and the incremental global route, the detailed router and the antenna repair
-route them again. Fill comes after the closure stage.
+read it 0.84 ns short (run r17). In scan shift it buffers the pins left near
+their limits and repairs hold. A last round, on the wires extracted after
+scan shift, repairs the functional mode's hold alone, because each round's
+rerouting moves hold on the paths beside it: in run r27 a context memory's
+data input ended the functional round at -0.023 ns at fast after its repair
+on the wires before it. After each round the wires of every net whose pins
+moved or changed are removed, and the incremental global route, the detailed
+router and the antenna repair route them again. Fill comes after the closure
+stage.
 
 An ECO revision is repaired by spare cells alone (section Spare cells and
 metal-only ECOs), and its fill is the base's.

@@ -98,22 +98,33 @@ proc distance {a b} {
 }
 
 # Take the free spare of these masters nearest to a point
+# A spare whose taking would leave a tie with no load that any free spare's
+# input could replace is passed by for the next nearest: in run r27, ECO 2's
+# antenna repair took the context island's last diode on a tie, and sign-off
+# counted that tie as a removed cell.
 proc take_spare {masters point reach} {
-  set best ""
+  set options {}
   foreach master $masters {
     foreach inst [dict get $::free $master] {
-      set gap [distance [center $inst] $point]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $inst
-        set best_gap $gap
-        set best_master $master
-      }
+      lappend options [list [distance [center $inst] $point] [$inst getName] $inst $master]
     }
   }
-  if {$best ne "" && $best_gap > $reach} {
-    puts [format "$::eco_label: the nearest free %s is %.0f um away, over %.0f um" [join $masters] \
-      [expr {double($best_gap) / $::dbu}] [expr {double($reach) / $::dbu}]]
-    return ""
+  set best ""
+  foreach option [lsort -integer -index 0 [lsort -index 1 $options]] {
+    lassign $option gap name inst master
+    if {$gap > $reach} {
+      puts [format "$::eco_label: the nearest free %s is %.0f um away, over %.0f um" [join $masters] \
+        [expr {double($gap) / $::dbu}] [expr {double($reach) / $::dbu}]]
+      return ""
+    }
+    if {[strands $inst]} {
+      puts "$::eco_label: passed by $name, whose tie would keep no load"
+      continue
+    }
+    set best $inst
+    set best_gap $gap
+    set best_master $master
+    break
   }
   if {$best ne ""} {
     set list [dict get $::free $best_master]
@@ -121,6 +132,26 @@ proc take_spare {masters point reach} {
     puts [format "$::eco_label: took %s, %.0f um away" [$best getName] [expr {double($best_gap) / $::dbu}]]
   }
   return $best
+}
+
+# Whether taking a spare would leave one of its ties with no load to keep
+proc strands {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $::tie_nets [$net getName]]} {
+      continue
+    }
+    set others 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [$pin getInst] ne $inst} {
+        incr others
+      }
+    }
+    if {!$others && [keep_candidate $net $inst] eq ""} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Remove a tie net that has lost its last load
@@ -135,7 +166,7 @@ proc take_spare {masters point reach} {
 # whose output is open so that the constant it sees drives nothing; then
 # either within 120 um. A tie's wire carries no timing and its output is a
 # transistor's drain, so a longer wire costs only routing.
-proc keep_tie {net} {
+proc keep_candidate {net {taken ""}} {
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -143,7 +174,7 @@ proc keep_tie {net} {
     }
   }
   if {$driver eq ""} {
-    return 0
+    return ""
   }
   if {![info exists ::spare_insts]} {
     set ::spare_insts {}
@@ -159,7 +190,7 @@ proc keep_tie {net} {
   set best_rank {}
   foreach inst $::spare_insts {
     set gap [distance [center $inst] $here]
-    if {$gap > 120 * $::dbu || ![is_free $inst]} {
+    if {$gap > 120 * $::dbu || $inst eq $taken || ![is_free $inst]} {
       continue
     }
     set logic [expr {[$inst findITerm CLK] eq "NULL"}]
@@ -194,8 +225,17 @@ proc keep_tie {net} {
     }
   }
   if {$best eq ""} {
+    return ""
+  }
+  return [list $best $best_rank]
+}
+
+proc keep_tie {net} {
+  set candidate [keep_candidate $net]
+  if {$candidate eq ""} {
     return 0
   }
+  lassign $candidate best best_rank
   [$best getInst] setDoNotTouch 0
   [$best getNet] setDoNotTouch 0
   $net setDoNotTouch 0

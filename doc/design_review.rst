@@ -863,3 +863,15 @@ findings, and the Fix column says what changed.
      - The closure ends with a round that repairs the functional mode's hold
        alone, on the wires extracted after the scan-shift round.
      - Sign-off's ``slack`` on the base (run r29)
+   * - S21
+     - Found by run: an ECO's rerouting moves the wires beside the nets
+       that it changes after its last repair round has judged them. In run
+       r30 both ECO revisions read a context memory's data input
+       (``u_context.g_bank[1].u_row_b.u_sram/A_DIN[17]``) at 0.5998 ns
+       against 0.5952 ns at sign-off, while the base held it below 0.573 ns
+       and the ECO's rounds 2 to 4 read no slew miss.
+     - high
+     - Open: a margin for macro pins in the ECO repair, as the base's
+       closure holds 10%, and a repair or check after the last round's
+       rerouting.
+     - Sign-off's ``electrical`` on ``eco1`` and ``eco2`` (run r30, failed)

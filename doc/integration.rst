@@ -105,7 +105,11 @@ and the diode marker). The ECO revision of release 1.1 therefore needs a mask
 set of its own. TopVia1 and TopMetal1 are the same in both. A later release
 builds both ECOs from spare cells of the base, so that only Metal1 to Metal5
 and Via1 to Via4 differ, and the same check lists the masks that differ on
-its release build.
+its release build. In the clean build of commit 1dd6c70 (run r30, not a
+release), with both ECOs on spare cells, the check found the ``eco2`` GDS
+differing from the base's on Metal1 to Metal5 and Via1 to Via4 alone, so such
+a revision reuses the base's front-end masks and TopVia1, TopMetal1, TopVia2
+and TopMetal2.
 
 ==========================  ==========================  ==========================================
 Item                        Base                        ECO revision (``eco2``)

@@ -1009,27 +1009,27 @@ Targets of release 1.2
 
 Each target is measured by sign-off or the project's own checks and given
 beside release 1.1's figure (run r20). The last column is the latest clean
-build, run r26 at commit 74708d7, which is not a release: every revision's
-sign-off failed there on one memory input's slew (0.653 ns against 0.595 ns)
-that the base's closure left.
+build, run r30 at commit 1dd6c70, which is not a release: both ECO revisions
+failed sign-off there on one memory input's slew (0.5998 ns against
+0.5952 ns) that the ECOs' rerouting left after their last repair round.
 
 ========================================  ================  ================  ================
-Figure                                    Target            Release 1.1       Run r26
+Figure                                    Target            Release 1.1       Run r30
 ========================================  ================  ================  ================
-Base sign-off                             PASS              PASS              FAIL, one slew
-Setup margin, slow                        met               +0.097 ns         +0.155 ns
-Hold margin, every corner                 met               +0.067 ns         +0.038 ns
-pclk skew over flops, slow (own)          at most 0.5 ns    0.438 ns          0.340 ns
-pclk latest flop, slow (own)              at most 2.5 ns    2.295 ns          2.320 ns
-Hold cells                                at most 1,000     390               307
-Power on the workload                     at most 89.75 mW  88.86 mW          89.377 mW
-Clock network power                       at most 30.4 mW   29.78 mW          29.917 mW
+Base sign-off                             PASS              PASS              PASS
+Setup margin, slow                        met               +0.097 ns         +0.147 ns
+Hold margin, every corner                 met               +0.067 ns         +0.064 ns
+pclk skew over flops, slow (own)          at most 0.5 ns    0.438 ns          0.382 ns
+pclk latest flop, slow (own)              at most 2.5 ns    2.295 ns          2.360 ns
+Hold cells                                at most 1,000     390               282
+Power on the workload                     at most 89.75 mW  88.86 mW          89.492 mW
+Clock network power                       at most 30.4 mW   29.78 mW          30.027 mW
 Spares and ties, of placed instances      at most 5%        none              4.89%
 ECO cells added and removed, reports      none              398 and 40        none
-ECO 1 cells added and removed, sign-off   none                                2 and 61
+ECO cells added and removed, sign-off     none                                none
 ECO cells resized and moved               none              0 moved           none
-ECO 1's clamped loop, slow                setup met         79.9%, 1.745 ns   88.2%, 1.029 ns
-eco1 and eco2 sign-off                    PASS              PASS              FAIL (slew, goals)
+ECO 1's clamped loop, slow                setup met         79.9%, 1.745 ns   88.0%, 1.046 ns
+eco1 and eco2 sign-off                    PASS              PASS              FAIL, one slew
 ========================================  ================  ================  ================
 
 ECO 1, residual clamp
@@ -1072,6 +1072,7 @@ Loop at the slow corner        Run                         Share    Slack
 base, release 1.1              r20, flow's report          49.5%    4.39 ns
 ECO 1 placed as new cells      r16 (release 1.0)           81.4%    1.614 ns
 ECO 1 placed as new cells      r20 (release 1.1)           79.9%    1.745 ns
+ECO 1 on spare cells           r30 (not a release)         88.0%    1.046 ns
 =============================  ==========================  =======  =========
 
 On spares, the clamp cells stand in each lane's island instead of beside the

@@ -1,6 +1,6 @@
-================================================================
+======================================================================
 r27: clean build of commit 9a633a7, with the spare ties kept on a load
-================================================================
+======================================================================
 
 Run r27 is ``make -j3 -k signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
 clean clone of commit 9a633a7 with an empty build folder, started at 03:55
@@ -99,3 +99,31 @@ It is the first ECO revision on spares that sign-off passed. Its repair
 rounds had rewired the base's failing hold path, which read +0.063 ns before
 them. The revision still failed its own clock-tree check on the same spares
 as the base.
+
+ECO 2
+=====
+
+.. code-block:: text
+
+   route:  route: round 1, 1 gates over an antenna rule on eco_route_net_6_
+           route: took spare_context_diode_0, 11 um away
+           route: spare_tie_net_context_6 lost its last load and is removed
+   count:  spares: 1307 in the base, 369 used, 938 free
+   PASS  crossings    7 of 7 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  electrical   19 of 19 items passed
+   FAIL  goals        6 of 7 items passed
+         fail frozen_cells_removed: 1 (at most 0)
+   figures: power_mw=89.578 setup_slack_ns=0.12262 hold_slack_ns=0.062725 frozen_cells_added=0
+            frozen_cells_removed=1 frozen_cells_resized=0 frozen_cells_moved=0
+   SIGNOFF FAIL blonde_cfm-eco2 (not signed off): 29 passed; failed: goals
+
+The antenna repair of ECO 2's route took the context island's last diode on
+``spare_tie_context_6``, and no free spare within 120 um had an input on a tie
+that kept another load, so the tie lost its net and sign-off counted it as
+removed (the only cell with no connected signal pin in eco2 and not in the
+base). Commit 1dd6c70 makes the route and repair stages pass by a spare whose
+taking would strand a tie. Run by hand on r27's eco2 database with that
+commit's scripts, the route stage passed by ``spare_context_diode_0``, split
+the net with ``spare_registers_buf4_6`` instead, and kept the tie high that
+the buffer left with the input of a spare ``a22oi`` of the other kind.

@@ -377,3 +377,36 @@ by one). An empty cell means that the stage was not reached.
      - 41,315
      - 784,900
      - `r26 <r26-clean-build.rst>`_
+   * - r27
+     - 9a633a7
+     - clean build: base, eco1 and eco2 on spares, views, own checks and sign-off of every revision (base failed one hold path and an own clock check; eco1 passed sign-off; eco2 failed its cell-count goal on one tie)
+     - +0.133
+     - 0.0
+     - +0.034 / -0.019
+     - 0
+     - 0
+     - 41,336
+     - 785,232
+     - `r27 <r27-clean-build.rst>`_
+   * - r29
+     - 0f98de1
+     - clean build, stopped at 07:00 once r30 ran, after the base's own checks and every sign-off group of the base but drc had passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r30 <r30-clean-build.rst>`_
+   * - r30
+     - 1dd6c70
+     - clean build: base, eco1 and eco2 on spares, views, own checks and sign-off of every revision (base passed, and its release run; eco1 and eco2 failed on one memory input's slew)
+     - +0.147
+     - 0.0
+     - +0.266 / +0.064
+     - 0
+     - 0
+     - 41,336
+     - 785,011
+     - `r30 <r30-clean-build.rst>`_

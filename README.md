@@ -86,67 +86,80 @@ Open in release 1.1:
 Release 1.2 designs spare cells into the base and makes ECO 1 and ECO 2
 changes of the metal and via layers alone (*Blonde-CFM specification*,
 section Spare cells and metal-only ECOs). It is not made, and release 1.1
-stays the release: in the clean build of commit 74708d7 (run r26,
-[runs/r26](runs/r26-clean-build.rst)) every revision's sign-off failed on one
-memory input's slew, 0.653 ns against 0.595 ns, which the base's closure left
-and both ECO revisions keep. The commits after that run repair it in
-the closure's scan-shift round (run r26's record); no clean build of that
-change has been made.
+stays the release. In the clean build of commit 1dd6c70 (run r30,
+[runs/r30](runs/r30-clean-build.rst), one `make -j3 -k signoff THREADS=8
+SIGNOFF_ARGS=--record` from an empty build folder) the base passed sign-off
+and its own checks, and `make release-base` passed on it; both ECO revisions
+passed every own check, sign-off's `frozen` and their cell-count goals (0
+added, removed, resized and moved), and `make check-views` passed with only
+Metal1 to Metal5 and Via1 to Via4 differing between the base's and eco2's
+GDS. Both ECO revisions failed sign-off's `electrical` group on one memory
+input's slew, `u_context.g_bank[1].u_row_b.u_sram/A_DIN[17]`, 0.5998 ns
+against 0.5952 ns, which the base held below 0.573 ns and which no ECO repair
+round read over its limit (below). `make release-eco1` and `release-eco2`
+were not run, and `runs/signoff.csv` keeps release 1.1's recorded figures.
 
-| Figure | Target of release 1.2 | Release 1.1 (r20, 4b589fa) | Run r26 (74708d7), not a release |
+| Figure | Target of release 1.2 | Release 1.1 (r20, 4b589fa) | Run r30 (1dd6c70), not a release |
 |---|---|---|---|
-| Base sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL`, 28 passed; electrical: `u_context.g_bank[2].u_row_b.u_sram/A_DIN[18]` slew 0.653 ns (at most 0.595) |
-| Setup margin, slow (sign-off) | met, reported against +0.097 ns | +0.097 ns | +0.155 ns (`in_frame` to `u_input.ready_q_reg/D`) |
-| Hold margin, every corner (sign-off) | met | +0.067 ns | +0.038 ns (fast, functional mode) |
-| pclk skew over flops, slow (own check) | at most 0.5 ns (check holds 0.45 ns) | 0.438 ns | 0.340 ns |
-| pclk latest flop, slow (own check) | at most 2.5 ns | 2.295 ns | 2.320 ns |
-| Hold cells | at most 1,000 | 390 | 307 |
-| Power on the workload (sign-off) | at most 89.75 mW | 88.86 mW | 89.377 mW, of it the spares 0.265 mW |
-| Clock network power (sign-off) | at most 30.4 mW | 29.78 mW | 29.917 mW, of it 0.026 mW into the spare flops' clock pins |
-| Spares and their ties (floorplan check) | at most 5% of the placed instances | none | 1,347 spares and 510 ties, 1,857 of 37,977 placed instances (4.89%), 19,583 um2, 0.243 uW leakage at typical |
-| Instances other than fill | reported | 39,452 | 41,315, of them 1,857 spares and ties (39,458 for the function) |
+| Base sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed; `--release`: PASS, 30 passed |
+| Setup margin, slow (sign-off) | met, reported against +0.097 ns | +0.097 ns | +0.147 ns (`in_first` to `u_input.ready_q_reg/D`) |
+| Hold margin, every corner (sign-off) | met | +0.067 ns | +0.064 ns (fast, scan shift; +0.073 ns in the functional mode) |
+| pclk skew over flops, slow (own check) | at most 0.5 ns (check holds 0.45 ns) | 0.438 ns | 0.382 ns |
+| pclk latest flop, slow (own check) | at most 2.5 ns | 2.295 ns | 2.360 ns |
+| Hold cells | at most 1,000 | 390 | 282 |
+| Power on the workload (sign-off) | at most 89.75 mW | 88.86 mW | 89.492 mW, of it the spares 0.265 mW |
+| Clock network power (sign-off) | at most 30.4 mW | 29.78 mW | 30.027 mW, of it 0.026 mW into the spare flops' clock pins |
+| Spares and their ties (floorplan check) | at most 5% of the placed instances | none | 1,347 spares (40 of them `tiehi`) and 510 ties, 1,857 of 37,977 placed instances (4.89%), 19,583 um2, 0.243 uW leakage at typical |
+| Instances other than fill | reported | 39,452 | 41,348, of them 1,857 spares and ties (39,491 for the function, with 282 hold cells and 20 clock skew buffers) |
 | Scan wire before and after the restitch (flow) | reported | 825,376 um, chains not restitched | 828,405 -> 766,483 um |
-| eco1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 28 passed; electrical (the base's memory input) and goals; frozen 9 of 9, slack and crossings passed |
-| eco1 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 321 added, 29 removed (ECO report) | sign-off: 2 added, 61 removed, 0 resized, 0 moved (below); ECO report: 0, 0, 0, 0 |
-| ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 88.2%, slack 1.029 ns |
-| Spares used by ECO 1 and left (ECO report) | reported | | 295 used, 1,012 free (of them 66 buf_2, 44 buf_4, 61 delay cells, 53 flops) |
-| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 28 passed; electrical (the base's memory input) and goals; frozen 9 of 9 against the base, crossings 7 of 7, slack and DRC passed |
-| eco2 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 77 added, 11 removed (ECO report) | sign-off: 5 added, 77 removed, 0 resized, 0 moved (below); ECO report: 0, 0, 0, 0 |
-| Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 371 used, 936 free; lanes 188 used and 536 free, register block 140 and 81, context island 13 and 6; of the free 57 buf_2, 35 buf_4, 61 delay cells, 43 flops |
-| Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | Metal1 to Metal5 and Via1 to Via4 only (`scripts/gds_layers.py` on r26's views; `make check-views` failed before it on eco2's SDC, below) |
+| eco1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 29 passed; electrical (one memory input's slew) |
+| eco1 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 321 added, 29 removed (ECO report) | 0, 0, 0, 0 (goals 7 of 7) |
+| ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 88.0%, slack 1.046 ns |
+| Spares used by ECO 1 and left (ECO report) | reported | | 297 used, 1,010 free (of them 65 `buf_2`, 43 `buf_4`, 61 delay cells, 54 flops, 67 diodes) |
+| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 29 passed; electrical (the same memory input); frozen 9 of 9 against the base, crossings 7 of 7, slack and DRC passed |
+| eco2 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 77 added, 11 removed (ECO report) | 0, 0, 0, 0 (goals 7 of 7) |
+| Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 368 used, 939 free; lanes 190 used and 534 free, register block 141 and 80, context island 13 and 6; of the free 59 `buf_2`, 35 `buf_4`, 61 delay cells, 44 flops, 65 diodes |
+| Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | Metal1 to Metal5 and Via1 to Via4 only; the check failed, as it must, on a copy of the base's GDS with a shape added on Activ |
 
-Figures of run r26 come from its recorded sign-off runs (sign-off's), the
-own checks of the same run (own check), its floorplan check, the ECO stages'
-reports and `scripts/clock_power.py` on the base's sign-off run. Open at the
-current commit:
+Figures of run r30 come from its recorded sign-off runs (sign-off), the own
+checks of the same run (own check), its floorplan check, the ECO stages'
+reports and `scripts/clock_power.py` on the base's sign-off run; the hold
+cells and instances are counted on the base's final database. The base with
+its spares is [runs/r30-base.png](runs/r30-base.png), and eco2 with the
+spares that both ECOs use in red is [runs/r30-eco2.png](runs/r30-eco2.png).
 
-- Every revision's sign-off at one commit from an empty build folder, then
-  `make release`; the closure's fix for the memory input's slew was judged on
-  run r26's route only, where sign-off's timing checks then passed (setup
-  +0.156 ns, hold +0.034 ns).
-- Sign-off counts a cell none of whose signal pins is connected as absent,
-  so the 61 spare ties that ECO 1 left without a load counted as removed and
-  the two spare `tiehi` cells that it connected as added. The commits
-  after run r26 keep each tie on a load and take constants from ties with a
-  net or from spare inverters; on r26's base ECO 1 then kept 46 ties, and
-  sign-off counted 0 added and 8 removed: eight ties in lane 2's and the
-  register block's islands had no free spare within 40 um to keep
-  (development run, r26's record). The spare `tiehi` cells, which have no
-  net in the base, are of no use as placed.
-- `make check-views` read eco2's hand-off SDC from the patched sources, which
-  name the stall flag's registers as the RTL does, while on spares they carry
-  the spares' names; the Makefile now takes the ECO's own constraints. It was
-  not run again.
-- The spare buffers are the scarce type: after both ECOs 57 `buf_2` and 35
-  `buf_4` remain, and the repair's isolation and splits took buffers 200 to
-  600 um away on a few nets.
+Open at the current commit:
+
+- The memory input's slew on both ECO revisions. The ECO's four repair
+  rounds each read no slew miss on their extracted wires, and sign-off read
+  0.5998 ns on the revision; the path from `u_context.write_lower[17]_reg`
+  to the pin is 0.145 ns slower in eco1 than in the base, so the ECO's
+  rerouting lengthened that net after the last round had judged it. Not yet
+  done: a margin for macro pins in the ECO repair, as the base's closure has
+  (10%), and a check after the last round's rerouting.
+- One `make signoff` at one commit from an empty build folder with every
+  revision passing, then `make release` and `runs/signoff.csv` from that run.
 - The `[frozen] layers` list names TopVia1, TopMetal1, TopVia2 and TopMetal2,
   not Metal1 to Metal5 and their vias as the job words it: sign-off holds the
   layers that the list names unchanged (a stand-in with Metal1 named failed on
   47 Metal1 changes), and `base_layers` holds the front end.
-- Earlier development runs: [r21](runs/r21-spares.rst),
+- The register island's `pclk` spare flops, clocked about 0.2 ns later
+  since commit 2000ee8 to sit in the port-register window, start eco2's worst
+  setup path (+0.062 ns at slow, `spare_registers_ff_pclk_12` as a shadow bit
+  of ECO 1's bound to `g_lane[0].u_diffuse.residual[4]_reg`).
+- ECO 1's clamped loop takes 88.0% of the period on drive-1 spares, against
+  79.9% with new cells in release 1.1; its setup is met with 1.046 ns.
+- The ECO's mapping stage (`eco/apply.py`) keeps a tie that the patch empties
+  by moving another free spare's input to it, but does not pass by a spare
+  whose taking would strand a tie, as the route and repair stages now do; no
+  tie was stranded there in runs r27 and r30.
+- Spare buffers are the scarce type: after both ECOs 59 `buf_2` and 35
+  `buf_4` remain, and the repair's splits took buffers up to 414 um away on a
+  few nets.
+- Development runs of release 1.2: [r21](runs/r21-spares.rst),
   [r22](runs/r22-restitch.rst), [r23](runs/r23-diodes.rst),
-  [r24](runs/r24-closure.rst), [r25](runs/r25-clean-base.rst).
+  [r24](runs/r24-closure.rst), [r25](runs/r25-clean-base.rst),
+  [r26](runs/r26-clean-build.rst), [r27](runs/r27-clean-build.rst).
 
 The figures below are release 1.1's (run r20, commit 4b589fa).
 
@@ -196,7 +209,7 @@ platform files from `$FLOW_HOME`; nothing of either is copied here.
 | `make prove-window` | patches the sources for ECO 2 and proves by k-induction (SymbiYosys) that the decoded stripe window equals its registered form; the proof must fail on a width that loads in any cycle |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement with the spare cells into `build/flow/` |
 | `make final` | clock tree and its trims, the chains stitched again on the tree, routing, the closure stage on the routed database, fill and the GDS |
-| `make eco1`, `make eco2` | each ECO revision by script on the routed base's spare cells (or on `eco1`'s), metal and vias only, into `build/eco1/` and `build/eco2/`; both completed in run r26 with no cell added, removed, resized or moved by the ECO report's count |
+| `make eco1`, `make eco2` | each ECO revision by script on the routed base's spare cells (or on `eco1`'s), metal and vias only, into `build/eco1/` and `build/eco2/`; both completed in run r30 with no cell added, removed, resized or moved by the ECO report's count and by sign-off's |
 | `make views` | the hand-off views (abstract with pin antenna areas, Liberty and SPEF by corner, netlists, stand-alone SDC by mode, pin order, GDS) of `base` and `eco2` into `build/views/`; `make check-views` reads each SDC with the views alone, checks two pins' antenna areas and compares the two GDS layer by layer |
 | `make signoff` | the whole flow, both ECOs and the views, then each revision's own checks and `signoff run signoff/blonde_cfm.toml -D variant=REVISION` (`make -j3 -k signoff SIGNOFF_ARGS=--record` runs the revisions side by side and records their figures) |
 | `make release` | `signoff run --release` on each revision, in a run of its own after the recorded one |

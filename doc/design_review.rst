@@ -141,8 +141,9 @@ Review of the specification
        its subpixels leave later than the fixed latency on which the waveform
        engine aligns.
      - high
-     - ``in_ready`` is registered and high only when the column taken enters
-       its slot in the next cycle.
+     - ``in_ready`` is registered and, with ``out_ready`` high, high only when
+       the column taken enters its slot in the next cycle. While the output
+       holds the pipeline, the column waits in the skid buffer.
      - The fixed-latency check of every run except ``stalls``, ``gaps``
        (columns taken at the end of padding and bubble groups)
    * - S2

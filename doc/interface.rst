@@ -93,7 +93,8 @@ all three                           a frame of one stripe
 ==================================  ==========================================
 
 ``in_first`` on another column or missing on column 0 sets no error and is
-ignored, and so is ``in_frame`` inside a frame. A frame ends only after the
+ignored, and so is ``in_frame`` inside a frame. ``in_last`` on column 0 marks
+the last stripe with or without ``in_first``. A frame ends only after the
 stripe marked by ``in_last``. A frame of H rows takes H / ``LANES`` stripes,
 and H must be a multiple of ``LANES``.
 
@@ -120,10 +121,13 @@ flush               H - 1    invalid  invalid  invalid
 When in_ready is high
 ---------------------
 
-``in_ready`` is high only when a column taken at that edge can enter the
-pipeline in the next cycle, so that its latency is exact. It is low in the cycle
-after one in which the output FIFO and output register hold four or more beats.
-Apart from that it follows the table.
+With ``out_ready`` high, a column taken while ``in_ready`` is high enters the
+pipeline in the next cycle, so that its latency is exact. While the output holds
+the pipeline, it waits in the skid buffer. ``in_ready`` is low in the cycle after
+one in which the output FIFO and output register hold four or more beats. A
+beat counts from the cycle after the edge that pushes it until the edge that
+transfers it, and a column enters the pipeline at the advance that takes it from
+the skid buffer's head. Apart from that ``in_ready`` follows the table.
 
 =================================================  =========  ==================
 State of the pixel side                            in_ready   Beats taken
@@ -167,7 +171,8 @@ Field                     Content
 ========================  =====================================================
 ``out_data[4*k +: 4]``    subpixel q of lane k, 0 when lane k is invalid
 ``out_lane_valid[k]``     lane k's subpixel is in this beat
-``out_lane_first[k]``     lane k's subpixel is column 0 of its row
+``out_lane_first[k]``     lane k's subpixel is column 0 of its row, 0 when lane
+                          k is invalid
 ``out_frame``             the beat carries row 0, column 0 (lane 1 of the first
                           stripe)
 ========================  =====================================================
@@ -292,7 +297,9 @@ Updates
 
 An update copies the staging registers into a transfer copy. The pixel side
 loads its shadows from that copy when it is next between frames (after its
-reset, or after a frame's drain), and at once if it is there already.
+reset, or after a frame's drain), and at once if it is there already. A load
+takes one ``pclk`` edge with ``in_ready`` low, and ``in_ready`` rises at the next
+edge.
 STATUS.busy is high from the update until the load has been acknowledged back
 to the register side. To change the configuration for a frame, write the
 registers, write 1 to CONTROL bit 0, and poll STATUS until busy is 0. A frame
@@ -429,6 +436,10 @@ register write while an update is pending   The staging register takes it. The
                                             update.
 update command while busy                   Acknowledged and ignored. Wait for
                                             busy = 0 before the next update.
+update command as busy falls                Either ignored or accepted, because
+                                            busy falls through a synchronizer.
+                                            Read busy as 0 before the next
+                                            update.
 update pending at the end of a frame        The frame finishes with the old
                                             values, flush stripe and drain
                                             included. ``in_ready`` stays low
@@ -506,6 +517,9 @@ After ``pclk_rst_n`` the pixel side is not configured. Once the reset
 synchronizer has released the domain, the block loads an update that was
 pending during the reset, with ``in_ready`` low. Otherwise ``in_ready`` rises
 and the block takes and discards every beat until a new update has loaded.
+``in_ready`` rises at the third rising edge of ``pclk`` after ``pclk_rst_n``
+rises, or one edge later when the release falls close to an edge. With an update
+pending, the load takes that edge and ``in_ready`` rises at the next.
 After that a beat with ``in_first`` and ``in_frame`` starts a frame as its
 column 0. The waveform engine sees no beat
 until that frame's first valid subpixel, which carries ``out_frame``.

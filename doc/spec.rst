@@ -263,9 +263,12 @@ Output FIFO and clock gates
 
 The output FIFO has four entries. With the output register it holds five beats,
 and the pipeline holds in any cycle in which all five are full. The credit is
-registered, so it lags by one cycle. ``in_ready`` is therefore dropped at four
-beats, because a column taken in that cycle can still meet one more push before
-it enters. ``out_ready`` never drives a pipeline enable.
+registered, so it lags by one cycle. A beat counts from the cycle after the edge
+that pushes it until the edge that transfers it, and a column enters the
+pipeline at the advance that takes it from the skid buffer's head. ``in_ready``
+is therefore dropped at four beats, because after a cycle that already held
+four, the column taken at the next edge can meet the push at that edge and then
+waits in the skid buffer. ``out_ready`` never drives a pipeline enable.
 
 There are 19 clock gates (``sg13g2_slgcp_1`` behind ``cfm_clock_gate``) for four
 lanes. One gate serves each stage group (row delay lines, context memory, error

@@ -117,7 +117,8 @@ module cfm_output #(
   end
 
   // Grant credit from the beats held. One free place lets the pipeline advance, and two
-  // let in_ready rise, because a beat taken then can meet one more push before it enters.
+  // let in_ready rise, because after a cycle that held four beats the column taken at the
+  // next edge can meet the push at that edge, and then waits in the skid buffer.
   assign occupancy_next = (COUNT_W + 1)'(count_next) + (COUNT_W + 1)'(out_valid_next);
 
   always_ff @(posedge clk or negedge rst_n) begin

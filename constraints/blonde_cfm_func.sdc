@@ -77,7 +77,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Configuration transfer
 set transfer_copy [get_cells u_xfer.copy_*]
 set shadows [get_cells {u_xfer.coefficients* u_xfer.phase0* u_xfer.row_step* u_xfer.gain* u_xfer.width*}]
-# Bound the transfer copy to the shadows by one pixel clock period. The copy is stable from the request's rise until the acknowledge returns, and the shadows load at least two pixel clock cycles after the request reaches its synchronizer.
+# Bound the transfer copy to the shadows by one pixel clock period. The copy is stable from the request's rise until the acknowledge returns, and through a register reset, in which no update is performed, until the pixel side has seen the request fall. The shadows load at least two pixel clock cycles after the request reaches its synchronizer.
 set_max_delay -ignore_clock_latency 8.695 -from $transfer_copy -to $shadows
 # Drop the hold check on the transfer copy, because the copy holds for the whole handshake.
 set_false_path -hold -from $transfer_copy -to $shadows

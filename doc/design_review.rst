@@ -89,7 +89,9 @@ Plan review
      - Shadows load once, from a transfer copy that ``reg_rst_n`` does not
        clear, and ``pclk_rst_n`` sets them to the register defaults.
      - ``reg_reset`` (the reset in each cycle of a transfer, then an access in
-       the first cycle after it), ``pclk_reset``, ``both_resets``
+       the first cycle after it, and ``reg_reset_update``, a CONTROL update
+       held on the port through a reset that falls in its acknowledge
+       cycle), ``pclk_reset``, ``both_resets``
    * - P7
      - ECO 1 as first sized needed a subtract of 110 to 150 cells a lane, so
        four lanes exceeded 1% of the instances (about 370).
@@ -152,8 +154,12 @@ Review of the specification
        values.
      - medium
      - The shadows load only while the synchronized request is high, from
-       the transfer copy.
-     - ``reg_reset``
+       the transfer copy. No access is performed while the register domain is
+       in reset or held by its release synchronizer, so a command held on
+       the port cannot change the copy while the pixel side loads from it.
+     - ``reg_reset_update`` in the ``reg_reset`` run (a CONTROL update held
+       through a reset in its acknowledge cycle, once between frames and once
+       over a frame's drain), ``reg_reset``
    * - S3
      - After ``pclk_rst_n`` in mid-frame the column counter starts on whatever
        beat comes next and may never realign with the fetch unit's stripes.

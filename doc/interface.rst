@@ -265,7 +265,8 @@ Matrix index j is 0 for R, 1 for G and 2 for B. Bits not listed read 0, and
 writes to them are ignored. Writes to STATUS are ignored except for bit 2 in
 the ``eco2`` revision. STATUS.configured follows the pixel side through a
 two-flop synchronizer, and ``reg_rst_n`` never changes it. STATUS.busy reads 0
-once ``reg_rst_n`` has ended.
+once ``reg_rst_n`` has ended, unless an update command held on the port through
+the reset has been performed after it.
 
 The block comes in three revisions: ``base``, ``eco1`` with ECO 1, and
 ``eco2`` with ECO 1 and ECO 2. Their maps differ only in two fields.
@@ -508,8 +509,9 @@ A register access whose acknowledge was not seen at a rising edge of
 ``reg_clk`` is lost, or its effect is overwritten by the defaults. Repeat it
 after the reset.
 
-After ``reg_rst_n`` rises, the first two rising edges of ``reg_clk`` perform no
-access. A request that you raise in the first cycle after the release is
+No rising edge of ``reg_clk`` performs an access while ``reg_rst_n`` is low, and
+after it rises the first two perform none either. A request that you raise in
+the first cycle after the release, or hold on the port through the reset, is
 performed at the third edge, or one edge later when the release falls close to
 an edge.
 

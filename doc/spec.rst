@@ -377,10 +377,10 @@ corners, with 5% derate on cells and nets. The functional clocks are
 asynchronous and meet only in ``cfm_cfg_xfer``. The request ``req`` crosses to
 ``pclk``, and the acknowledge ``ack`` and the configured flag cross back to
 ``reg_clk``, each through ``cfm_sync`` (two flops, no reset). The transfer copy
-reaches the shadow registers as stable data, because it changes only while no
-transfer is busy and the shadows load at least two ``pclk`` edges after ``req``
-rises. Each crossing is bounded by one ``pclk`` period, and only its hold check
-is cut.
+reaches the shadow registers as stable data. It changes only at an update that
+finds no transfer busy, never while the register domain is in reset, and the
+shadows load at least two ``pclk`` edges after ``req`` rises. Each crossing is
+bounded by one ``pclk`` period, and only its hold check is cut.
 
 Port budgets
 ------------
@@ -448,7 +448,11 @@ handshake.
    low.
 
 ``reg_rst_n`` clears ``req`` but not the transfer copy, so a load either happens
-from whole values or not at all. Between frames the input stage lowers
+from whole values or not at all. ``cfm_regs`` performs no access while its
+synchronized reset is low, so a command held on the port through the reset
+cannot start a transfer and change the copy. The register domain leaves reset
+only after the pixel side has seen ``req`` fall and dropped ``ack`` (section
+Resets), and by then no load can read the copy. Between frames the input stage lowers
 ``in_ready`` while a load is pending, so no column in flight sees a mix of old
 and new values.
 

@@ -129,15 +129,15 @@ diff -ruN a/rtl/cfm_regs.sv b/rtl/cfm_regs.sv
    output logic [107:0] coefficients,
    output logic [1:0] phase0,
    output logic [1:0] row_step,
-@@ -38,6 +40,7 @@
-   assign access = cfg_req & ~cfg_ack;
+@@ -41,6 +43,7 @@
+   assign access = cfg_req & ~cfg_ack & rst_n;
    assign write_access = access & cfg_write;
    assign update = write_access & (cfg_addr == ADDR_CONTROL) & cfg_wdata[0];
 +  assign stall_clear = write_access & (cfg_addr == ADDR_STATUS) & cfg_wdata[2];
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -101,7 +104,7 @@
+@@ -104,7 +107,7 @@
      end else if (cfg_addr == ADDR_WIDTH) begin
        read_value = {4'd0, width};
      end else if (cfg_addr == ADDR_STATUS) begin
@@ -454,7 +454,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
    // Stream one checked frame
    task automatic stream_frame(input int case_frame, input bit timed, input bit keep_valid, output bit complete);
      int record;
-@@ -1474,6 +1628,8 @@
+@@ -1942,6 +2096,8 @@
        in_first = chance(10);
        in_frame = chance(40);
        in_last = chance(30);
@@ -463,7 +463,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
      end
      in_valid = 1'b0;
    endtask
-@@ -1502,6 +1658,7 @@
+@@ -1970,6 +2126,7 @@
        monitor_ignore = 1'b1;
        out_mode = OUT_RANDOM;
        out_percent = random_range(30, 90);
@@ -471,7 +471,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
        $display("%0.3f ns: both_resets: round %0d, random traffic", now_ns(), round);
        fork
          random_input_traffic();
-@@ -1509,6 +1666,7 @@
+@@ -1977,6 +2134,7 @@
          begin
            #(random_range(1000, 4000) * 1ns);
            pulse_resets(1'b1, 1'b1);
@@ -479,7 +479,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
            out_mode = OUT_HIGH;
  
            // Read STATUS in the first cycle after release while beats are still offered
-@@ -1716,6 +1874,484 @@
+@@ -2184,6 +2342,484 @@
          repeat (random_range(1, 30)) @(negedge pclk);
        end
      check_fixed_latency("gaps");
@@ -964,7 +964,7 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
    endtask
  
    // Main sequence
-@@ -1727,13 +2363,25 @@
+@@ -2195,16 +2831,26 @@
      $display("blonde_cfm_tb: test %s, seed %0d, pclk period %0.3f ns", test_name, seed, pclk_period);
      case (test_name)
        "workload": test_workload();
@@ -977,20 +977,20 @@ diff -ruN a/tb/blonde_cfm_tb.sv b/tb/blonde_cfm_tb.sv
        "width64", "width_odd", "width2048", "edges": test_data(test_name);
        "saturate": test_saturate();
 -      "pclk_reset": test_pclk_reset();
--      "reg_reset": test_reg_reset();
--      "both_resets": test_both_resets();
 +      "pclk_reset": begin
 +        test_pclk_reset();
 +        test_flag_pixel_reset();
 +      end
-+      "reg_reset": begin
-+        test_reg_reset();
+       "reg_reset": begin
+         test_reg_reset();
+         test_reg_reset_update();
 +        test_flag_register_reset();
 +      end
 +      "both_resets": begin
 +        test_both_resets();
 +        test_flag_both_resets();
-+      end
+       end
+-      "both_resets": test_both_resets();
        "gaps": test_gaps();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -35,7 +35,10 @@ module cfm_regs (
   logic [15:0] read_value;
 
   // Perform an access on every request edge outside the acknowledge cycle
-  assign access = cfg_req & ~cfg_ack;
+  // The reset holds cfg_ack low, so a command left on the port would decode
+  // at every edge of the reset and of its release. rst_n is the synchronized
+  // reset, which keeps the first access at the third edge after the release.
+  assign access = cfg_req & ~cfg_ack & rst_n;
   assign write_access = access & cfg_write;
   assign update = write_access & (cfg_addr == ADDR_CONTROL) & cfg_wdata[0];
 

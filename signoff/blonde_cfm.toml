@@ -43,7 +43,7 @@ reason = "the update request, its acknowledge and the configured flag are levels
 [[crossing]]
 scheme = "qualified"
 from = ["u_xfer.copy_*"]
-reason = "the transfer copy holds from the request's rise until the acknowledge returns, and the shadows load only on the synchronized request"
+reason = "the transfer copy holds from the request's rise until the acknowledge returns, and through a register reset, which performs no update, and the shadows load only on the synchronized request"
 
 # Reserved register bits
 [[allow]]

@@ -1408,6 +1408,474 @@ module blonde_cfm_tb;
     check_fixed_latency("reg_reset");
   endtask
 
+  // Register-domain reset with an update command held on the port
+
+  // Wait until 1 ns before the next rising edge of reg_clk, where a requester samples cfg_ack
+  task automatic wait_reg_sample();
+    @(negedge reg_clk);
+    #((REG_PERIOD_NS * 0.5 - 1.0) * 1ns);
+  endtask
+
+  function automatic int kept_total();
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      total += kept_levels[lane].size();
+    return total;
+  endfunction
+
+  // Compare the kept subpixels with a case frame's levels, in each lane's row order
+  function automatic int kept_mismatches(int case_frame, output int count_difference);
+    int width;
+    int stripes;
+    int mismatches;
+    width = case_width[case_frame];
+    stripes = case_height[case_frame] / LANES;
+    mismatches = 0;
+    count_difference = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int index;
+      index = 0;
+      for (int stripe = 0; stripe <= stripes; stripe++) begin
+        int row;
+        row = LANES * stripe + lane - 1;
+        if (row < 0 || (stripe == stripes && lane != 0))
+          continue;
+        for (int column = 0; column < width; column++) begin
+          if (index >= kept_levels[lane].size())
+            count_difference++;
+          else if (kept_levels[lane][index] != level_memory[case_level_base[case_frame] + row * width + column])
+            mismatches++;
+          index++;
+        end
+      end
+      if (kept_levels[lane].size() > index)
+        count_difference += kept_levels[lane].size() - index;
+    end
+    return mismatches;
+  endfunction
+
+  // Wait for a whole frame of kept subpixels, then compare them with the image frame's levels.
+  // A frame of the wrong size means the shadows hold neither configuration, so the run stops.
+  task automatic check_kept_frame(input int image_frame, input string what, output bit matched);
+    int waited;
+    int mismatches;
+    int count_difference;
+    waited = 0;
+    while (kept_total() < case_width[image_frame] * case_height[image_frame]
+           && waited < 4 * frame_beats(image_frame) + 400) begin
+      @(negedge pclk);
+      waited++;
+    end
+    repeat (8) @(negedge pclk);
+    keep_levels = 1'b0;
+    monitor_ignore = 1'b0;
+    mismatches = kept_mismatches(image_frame, count_difference);
+    matched = mismatches == 0 && count_difference == 0;
+    $display("%0.3f ns: %s: frame %0d gave %0d of %0d subpixels, %0d of them differ from its levels", now_ns(), what,
+             image_frame, kept_total(), case_width[image_frame] * case_height[image_frame], mismatches);
+    if (count_difference != 0) begin
+      fail($sformatf("%s: frame %0d came out at another width than the case's %0d, so the shadows hold neither configuration",
+                     what, image_frame, case_width[image_frame]));
+      finish_run();
+    end
+  endtask
+
+  // Hold the CONTROL command on the port through the register reset until it is acknowledged after
+  // the release, then check the access edge and STATUS. The edge count starts at the release.
+  task automatic hold_command(input string what, ref real release_ns, ref real repeat_ns);
+    int edges;
+    int samples;
+    bit acknowledged;
+    logic [15:0] status;
+    edges = 0;
+    samples = 0;
+    acknowledged = 1'b0;
+    while (!acknowledged && samples < 24) begin
+      wait_reg_sample();
+      acknowledged = cfg_ack === 1'b1;
+      @(posedge reg_clk);
+      if (release_ns > 0.0)
+        edges++;
+      samples++;
+    end
+    repeat_ns = now_ns() - REG_PERIOD_NS;
+    @(negedge reg_clk);
+    cfg_req = 1'b0;
+    if (!acknowledged || release_ns == 0.0) begin
+      fail($sformatf("%s: held CONTROL command acknowledged %s", what,
+                     acknowledged ? "before the register reset" : "never"));
+      return;
+    end
+
+    // Check the held command is performed at the third edge after the release
+    $display("%0.3f ns: %s: held CONTROL command performed at %0.3f ns, edge %0d after the release", now_ns(),
+             what, repeat_ns, edges - 1);
+    if (edges - 1 != 3)
+      fail($sformatf("%s: held command performed at edge %0d after the release, expected 3", what, edges - 1));
+
+    // Check configured is kept and the repeated command is busy behind the frame
+    read_status(status);
+    if (status != 16'h0003)
+      fail($sformatf("%s: STATUS %h after the repeated update, expected 0003", what, status));
+    check_register_defaults($sformatf("%s: defaults after the register reset", what));
+  endtask
+
+  // Main form: the pixel side is idle with configured_frame loaded and staged_frame in the staging
+  // registers. The CONTROL write is performed at R0, and reg_rst_n falls in its acknowledge cycle, after
+  // the pixel side has seen the request and before it loads. The frame of image_frame is offered at once
+  // after the load, so that it starts before the repeated command's update arrives.
+  task automatic update_across_reset(input int configured_frame, input int staged_frame, input int image_frame,
+                                     output bit matched);
+    real access_ns;
+    real seen_ns;
+    real load_ns;
+    real fall_ns;
+    real release_ns;
+    real repeat_ns;
+    real start_ns;
+    string what;
+    what = $sformatf("reg_reset_update idle, frame %0d", image_frame);
+    configure_frame(configured_frame);
+    write_registers(staged_frame);
+    for (int lane = 0; lane < LANES; lane++)
+      kept_levels[lane].delete();
+    monitor_ignore = 1'b1;
+    keep_levels = 1'b1;
+    seen_ns = 0.0;
+    load_ns = 0.0;
+    fall_ns = 0.0;
+    release_ns = 0.0;
+    repeat_ns = 0.0;
+    start_ns = 0.0;
+
+    // Perform the CONTROL write at R0
+    @(negedge reg_clk);
+    cfg_req = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = ADDR_CONTROL;
+    cfg_wdata = 16'h0001;
+    @(posedge reg_clk);
+    access_ns = now_ns();
+
+    fork
+      // Find the load from in_ready, which falls one edge after the request is seen and rises one
+      // edge after the load, then offer the frame
+      begin
+        real edge_ns;
+        real previous_ns;
+        bit lowered;
+        bit complete;
+        int edges;
+        int start_beats;
+        previous_ns = access_ns;
+        lowered = 1'b0;
+        edges = 0;
+        while (load_ns == 0.0 && edges < 12) begin
+          @(posedge pclk);
+          edge_ns = now_ns();
+          #(0.5ns);
+          if (!lowered && in_ready === 1'b0) begin
+            lowered = 1'b1;
+            seen_ns = previous_ns;
+          end
+          else if (lowered && in_ready === 1'b1)
+            load_ns = previous_ns;
+          previous_ns = edge_ns;
+          edges++;
+        end
+        if (load_ns == 0.0)
+          fail($sformatf("%s: in_ready did not fall and rise after the CONTROL write", what));
+        start_beats = beats_taken;
+        fork
+          drive_beats(-1, image_frame, 0, frame_beats(image_frame), 1'b0, complete);
+          begin
+            wait (beats_taken > start_beats);
+            start_ns = now_ns() + pclk_period * 0.5;
+          end
+        join
+
+        // Check the order of events
+        wait (repeat_ns != 0.0);
+        $display("%s: R0 %0.3f ns, request seen %0.3f ns, reset %0.3f ns (R0 + %0.3f), load %0.3f ns, release %0.3f ns, frame start %0.3f ns, repeated command %0.3f ns",
+                 what, access_ns, seen_ns, fall_ns, fall_ns - access_ns, load_ns, release_ns, start_ns, repeat_ns);
+        if (fall_ns - access_ns < 10.0 || fall_ns - access_ns > 19.0)
+          fail($sformatf("%s: reset fell %0.3f ns after R0, outside 10 to 19 ns", what, fall_ns - access_ns));
+        if (!(seen_ns > access_ns && seen_ns < fall_ns && fall_ns < load_ns && load_ns > access_ns + REG_PERIOD_NS
+              && load_ns < release_ns))
+          fail($sformatf("%s: scenario not produced, expected R0 < request seen < reset < load, the load after R1 and in the reset",
+                         what));
+        if (!(start_ns > load_ns && start_ns < repeat_ns))
+          fail($sformatf("%s: frame start at %0.3f ns not between the load and the repeated command", what, start_ns));
+        check_kept_frame(image_frame, what, matched);
+      end
+
+      // Lower reg_rst_n once the pixel side's synchronizer holds the request, 10 to 19 ns after R0
+      begin
+        repeat (2) @(posedge pclk);
+        fall_ns = now_ns() + 1.0;
+        if (fall_ns < access_ns + 10.5)
+          fall_ns = access_ns + 10.5;
+        #((fall_ns - now_ns()) * 1ns);
+        fall_ns = now_ns();
+        reg_rst_n = 1'b0;
+        $display("%0.3f ns: register reset asserted for %0.0f ns with the CONTROL command held", now_ns(), RESET_NS);
+        #(RESET_NS * 1ns);
+        reg_rst_n = 1'b1;
+        release_ns = now_ns();
+      end
+
+      hold_command(what, release_ns, repeat_ns);
+    join
+
+
+    // Let the repeated update load, which takes the staging defaults
+    wait_configured($sformatf("%s: repeated update", what));
+    reg_expect(ADDR_STATUS, 16'h0002, $sformatf("%s: STATUS after the repeated update", what));
+  endtask
+
+  // Stream a checked frame with its last beat held back by gap idle cycles, and give that beat's
+  // handshake time. With keep_valid the next frame's first beat must follow at once.
+  task automatic stream_last_held(input int case_frame, input int gap, input bit keep_valid, output real last_ns);
+    int record;
+    int last;
+    int taken;
+    bit complete;
+    record = new_record(case_frame, 1'b0);
+    expect_frame(record);
+    last = frame_beats(case_frame) - 1;
+    drive_beats(record, case_frame, 0, last, 1'b0, complete);
+    repeat (gap) @(negedge pclk);
+    taken = beats_taken;
+    fork
+      drive_beats(record, case_frame, last, last + 1, keep_valid, complete);
+      begin
+        wait (beats_taken > taken);
+        last_ns = now_ns() + pclk_period * 0.5;
+      end
+    join
+  endtask
+
+  // Give the last rising edge of pclk before in_ready rises, which is the edge of a pending load
+  task automatic find_load_edge(output real load_ns);
+    real previous_ns;
+    int edges;
+    previous_ns = now_ns();
+    load_ns = 0.0;
+    edges = 0;
+    while (load_ns == 0.0 && edges < 400) begin
+      real edge_ns;
+      @(posedge pclk);
+      edge_ns = now_ns();
+      #(0.5ns);
+      if (in_ready === 1'b1)
+        load_ns = previous_ns;
+      previous_ns = edge_ns;
+      edges++;
+    end
+  endtask
+
+  // Measure the time from a frame's last beat to the load of an update pending over its drain
+  task automatic measure_drain(input int configured_frame, input int staged_frame, output real drain_ns);
+    real last_ns;
+    real load_ns;
+    configure_frame(configured_frame);
+    write_registers(staged_frame);
+    fork
+      begin
+        stream_last_held(configured_frame, 0, 1'b0, last_ns);
+        find_load_edge(load_ns);
+      end
+      begin
+        wait (beats_taken >= 8);
+        issue_update();
+      end
+    join
+    wait_drain(STALL_LIMIT, "frame before a pending update");
+    wait_configured("pending update after the frame");
+    drain_ns = load_ns - last_ns;
+    $display("%0.3f ns: reg_reset_update drain: pending update loads %0.3f ns after the frame's last beat", now_ns(),
+             drain_ns);
+  endtask
+
+  // Second form: the pixel side drains configured_frame. The CONTROL write is performed at R0 and
+  // acknowledged at R1, the requester chains a second CONTROL command at once, and reg_rst_n falls
+  // before that command's edge R2. The last beat is held back so that the drain ends after R2 and
+  // within two pclk edges of the reset, while the pixel side's synchronizer still holds the request.
+  task automatic update_across_reset_drain(input int configured_frame, input int staged_frame, input int image_frame,
+                                           input real drain_ns, output bit matched);
+    real predicted_ns;
+    real second_ns;
+    real access_ns;
+    real fall_ns;
+    real load_ns;
+    real release_ns;
+    real repeat_ns;
+    real start_ns;
+    string what;
+    what = $sformatf("reg_reset_update drain, frame %0d", image_frame);
+    configure_frame(configured_frame);
+    write_registers(staged_frame);
+    for (int lane = 0; lane < LANES; lane++)
+      kept_levels[lane].delete();
+    predicted_ns = 0.0;
+    second_ns = 0.0;
+    access_ns = 0.0;
+    fall_ns = 0.0;
+    load_ns = 0.0;
+    release_ns = 0.0;
+    repeat_ns = 0.0;
+    start_ns = 0.0;
+
+    fork
+      // Stream the configured frame, holding its last beat back, then offer the image frame at once
+      begin
+        int record;
+        int last;
+        int gap;
+        int taken;
+        real last_ns;
+        bit complete;
+        record = new_record(configured_frame, 1'b0);
+        expect_frame(record);
+        last = frame_beats(configured_frame) - 1;
+        drive_beats(record, configured_frame, 0, last, 1'b0, complete);
+
+        // Choose the hold-back so that the load falls 0.5 to 14.9 ns after the rising edge R2 of reg_clk
+        gap = 0;
+        forever begin
+          predicted_ns = now_ns() + (gap + 1.5) * pclk_period + drain_ns;
+          second_ns = REG_PHASE_NS + REG_PERIOD_NS * 0.5
+                      + REG_PERIOD_NS * $floor((predicted_ns - 0.5 - REG_PHASE_NS - REG_PERIOD_NS * 0.5) / REG_PERIOD_NS);
+          if (predicted_ns - second_ns < 14.9 || gap >= 2)
+            break;
+          gap++;
+        end
+        repeat (gap) @(negedge pclk);
+        taken = beats_taken;
+        fork
+          drive_beats(record, configured_frame, last, last + 1, 1'b1, complete);
+          begin
+            wait (beats_taken > taken);
+            last_ns = now_ns() + pclk_period * 0.5;
+          end
+        join
+        taken = beats_taken;
+        fork
+          drive_beats(-1, image_frame, 0, frame_beats(image_frame), 1'b0, complete);
+          begin
+            find_load_edge(load_ns);
+
+            // Keep the image frame's subpixels once the configured frame has left
+            wait (outstanding() == 0);
+            if (kept_total() != 0)
+              fail($sformatf("%s: subpixels kept before the configured frame had left", what));
+            monitor_ignore = 1'b1;
+            keep_levels = 1'b1;
+            wait (beats_taken > taken);
+            start_ns = now_ns() + pclk_period * 0.5;
+          end
+        join
+
+        // Check the order of events
+        wait (repeat_ns != 0.0);
+        $display("%s: last beat %0.3f ns held %0d cycles, R0 %0.3f ns, R2 %0.3f ns, reset %0.3f ns, load %0.3f ns (predicted %0.3f), release %0.3f ns, frame start %0.3f ns, repeated command %0.3f ns",
+                 what, last_ns, gap + 1, access_ns, second_ns, fall_ns, load_ns, predicted_ns, release_ns, start_ns,
+                 repeat_ns);
+        if (!(access_ns > last_ns && fall_ns > access_ns + REG_PERIOD_NS && fall_ns < second_ns && second_ns < load_ns
+              && load_ns < fall_ns + 2.0 * pclk_period && load_ns < release_ns))
+          fail($sformatf("%s: scenario not produced, expected last beat < R0 < R1 < reset < R2 < load < reset + two pclk periods",
+                         what));
+        if (!(start_ns > load_ns && start_ns < repeat_ns))
+          fail($sformatf("%s: frame start at %0.3f ns not between the load and the repeated command", what, start_ns));
+        check_kept_frame(image_frame, what, matched);
+      end
+
+      // Perform the CONTROL write at R0, see its acknowledge at R1, and chain the second command
+      begin
+        wait (predicted_ns != 0.0 && second_ns != 0.0);
+        #((second_ns - 2.0 * REG_PERIOD_NS - 15.0 - now_ns()) * 1ns);
+        @(negedge reg_clk);
+        cfg_req = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = ADDR_CONTROL;
+        cfg_wdata = 16'h0001;
+        @(posedge reg_clk);
+        access_ns = now_ns();
+        wait_reg_sample();
+        if (cfg_ack !== 1'b1)
+          fail($sformatf("%s: first CONTROL write not acknowledged at R1", what));
+        @(posedge reg_clk);
+        hold_command(what, release_ns, repeat_ns);
+      end
+
+      // Lower reg_rst_n after R1, before R2, and less than two pclk periods before the load
+      begin
+        wait (access_ns != 0.0);
+        fall_ns = predicted_ns - 2.0 * pclk_period + 1.0;
+        if (fall_ns < access_ns + REG_PERIOD_NS + 1.5)
+          fall_ns = access_ns + REG_PERIOD_NS + 1.5;
+        for (int edge_index = 0; edge_index < 4; edge_index++)
+          if (fall_ns > predicted_ns - edge_index * pclk_period - 0.4
+              && fall_ns < predicted_ns - edge_index * pclk_period + 0.4)
+            fall_ns += 0.6;
+        #((fall_ns - now_ns()) * 1ns);
+        fall_ns = now_ns();
+        reg_rst_n = 1'b0;
+        $display("%0.3f ns: register reset asserted for %0.0f ns with the chained CONTROL command held", now_ns(),
+                 RESET_NS);
+        #(RESET_NS * 1ns);
+        reg_rst_n = 1'b1;
+        release_ns = now_ns();
+      end
+    join
+
+    wait_configured($sformatf("%s: repeated update", what));
+    reg_expect(ADDR_STATUS, 16'h0002, $sformatf("%s: STATUS after the repeated update", what));
+  endtask
+
+  // Pass when the frames after the reset used exactly one configuration whole
+  task automatic judge_outcome(input string what, input int configured_frame, input int staged_frame,
+                               input bit staged_matched, input bit kept_matched);
+    string outcome;
+    if (staged_matched == kept_matched) begin
+      fail($sformatf("%s: frames after the reset match %s", what,
+                     staged_matched ? "both configurations" : "neither configuration"));
+      return;
+    end
+    outcome = staged_matched ? "update loaded" : "update cancelled";
+    $display("%0.3f ns: %s: shadows hold frame %0d's configuration whole, %s", now_ns(), what,
+             staged_matched ? staged_frame : configured_frame, outcome);
+  endtask
+
+  task automatic test_reg_reset_update();
+    int first;
+    int configured;
+    int staged;
+    bit staged_matched;
+    bit kept_matched;
+    real drain_ns;
+    load_case("resets", first);
+    if (case_frames - first < 3) begin
+      fail("reg_reset_update: case needs three frames");
+      finish_run();
+    end
+    start_up();
+    configured = first + 1;
+    staged = first + 2;
+
+    // Run the scenario once with each frame's image, since a case gives each configuration's levels for its own image
+    update_across_reset(configured, staged, staged, staged_matched);
+    update_across_reset(configured, staged, configured, kept_matched);
+    judge_outcome("reg_reset_update idle", configured, staged, staged_matched, kept_matched);
+
+    // Repeat with the update pending over the end of a frame's drain
+    measure_drain(configured, staged, drain_ns);
+    update_across_reset_drain(configured, staged, staged, drain_ns, staged_matched);
+    update_across_reset_drain(configured, staged, configured, drain_ns, kept_matched);
+    judge_outcome("reg_reset_update drain", configured, staged, staged_matched, kept_matched);
+  endtask
+
   // Random traffic on every port, then both resets together
   bit random_stop = 1'b0;
 
@@ -1676,7 +2144,10 @@ module blonde_cfm_tb;
       "regs": test_regs();
       "width64", "width_odd", "width2048", "saturate", "edges": test_data(test_name);
       "pclk_reset": test_pclk_reset();
-      "reg_reset": test_reg_reset();
+      "reg_reset": begin
+        test_reg_reset();
+        test_reg_reset_update();
+      end
       "both_resets": test_both_resets();
       "gaps": test_gaps();
       default: fail($sformatf("unknown test %s", test_name));

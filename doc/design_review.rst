@@ -878,7 +878,10 @@ findings, and the Fix column says what changed.
        against 0.5952 ns at sign-off, while the base held it below 0.573 ns
        and the ECO's rounds 2 to 4 read no slew miss.
      - high
-     - Open: a margin for macro pins in the ECO repair, as the base's
-       closure holds 10%, and a repair or check after the last round's
-       rerouting.
-     - Sign-off's ``electrical`` on ``eco1`` and ``eco2`` (run r30, failed)
+     - A memory input within 3% of its slew limit counts as a miss in the
+       ECO's functional rounds and gets a free buffer nearer it than its driver. After the
+       fourth round, check rounds repair only what misses a limit on the
+       wires that the last routing left, until one changes nothing (at most
+       three).
+     - Sign-off's ``electrical`` on ``eco1`` and ``eco2`` (run r30 failed
+       before the change)

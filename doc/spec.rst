@@ -986,8 +986,14 @@ free ``buf_2`` or ``buf_4`` within 80 um of a base cell on a failing path
 takes the spares that the ECO wired to that cell's net from afar, so that the
 base driver sees one input beside it. A free ``buf_2`` or ``buf_4`` splits a
 long or heavily loaded net whose driver is weaker than ``buf_8``, and a free
-delay cell or buffer in front of an endpoint repairs hold. No cell is added,
-moved or resized. No diode can be added either, and the global router's
+delay cell or buffer in front of an endpoint repairs hold. A memory input
+within 3% of its slew limit gets a free ``buf_2`` or ``buf_4`` nearer it than
+its driver and within 250 um, because the router also reroutes the neighbours
+of every changed net. Four
+rounds (functional, scan shift, functional twice) are followed by check rounds
+that repair only what misses a limit on the wires that the last routing left.
+They end at the first round that changes nothing, at most three, so that the
+wires last judged are the result's. No cell is added, moved or resized. No diode can be added either, and the global router's
 jumpers cannot be placed on a database that already holds detailed wires, so
 an antenna on a long ECO wire is repaired by a free spare buffer near the
 gate that splits the wire. Only the nets whose pins change are routed again,

@@ -74,19 +74,26 @@ $$($(1)_FLOW)/6_2_route.odb: $(STAMPS)/$(1)-route
 # with the patched constraints as the edit wrote them, with the spares' names
 # for the new registers. The last two rounds repair what the rounds' own
 # rewiring left, such as a buffer that took a long net's loads past the
-# fanout limit. The result takes the name that the finish stage reads.
+# fanout limit. Check rounds then repair only what misses a limit on the
+# wires that the last routing left, and end at the first that changes
+# nothing, at most three. The result takes the name that the finish stage
+# reads.
 $$($(1)_FLOW)/6_closed.odb: $(STAMPS)/$(1)-repair
 	previous=$$($(1)_FLOW)/6_2_route.odb; \
-	for round in 1_func 2_shift 3_func 4_func; do \
-	  mode=$$$${round#*_}; \
+	for round in 1_func 2_shift 3_func 4_func 5_check 6_check 7_check; do \
+	  mode=$$$${round#*_}; check=0; \
+	  if [ $$$$mode = check ]; then mode=func; check=1; fi; \
 	  result=$$($(1)_FLOW)/6_3_$$$$round.odb; \
 	  ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_MODE=$$$$mode ECO_ODB=$$$$previous \
 	    ECO_REPORTS=$$($(1)_FLOW)/reports/6_3_$$$${round}_extract \
 	    $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_3_$$$${round}_extract.log eco/extract.tcl || exit 1; \
-	  ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_MODE=$$$$mode ECO_IN=$$$$previous ECO_OUT=$$$$result \
-	    ECO_SPEF_DIR=$$($(1)_FLOW)/reports/6_3_$$$${round}_extract ECO_REPORTS=$$($(1)_FLOW)/reports/6_3_$$$$round \
+	  ECO_CONSTRAINTS=$$($(1)_FLOW)/constraints ECO_MODE=$$$$mode ECO_CHECK=$$$$check ECO_IN=$$$$previous \
+	    ECO_OUT=$$$$result ECO_SPEF_DIR=$$($(1)_FLOW)/reports/6_3_$$$${round}_extract \
+	    ECO_REPORTS=$$($(1)_FLOW)/reports/6_3_$$$$round \
 	    $(ECO_OPENROAD) -log $$($(1)_FLOW)/logs/6_3_$$$$round.log eco/repair.tcl || exit 1; \
 	  previous=$$$$result; \
+	  if [ $$$$check = 1 ] && [ "$$$$(cat $$($(1)_FLOW)/reports/6_3_$$$$round/edits.txt)" = 0 ]; then break; fi; \
+	  if [ $$$$round = 7_check ]; then echo "$(1): the last check round still made edits"; fi; \
 	done; \
 	cp $$$$previous $$@
 

@@ -524,6 +524,58 @@ proc violating_pins {check} {
   return [lsort -unique $pins]
 }
 
+# Memory inputs within a margin of their slew limit
+proc macro_slew_pins {margin} {
+  set report $::report_dir/macro_slew.rpt
+  report_check_types -max_slew -max_count 200000 -digits 4 -no_line_splits > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+      if {$slack < $margin * $limit && [string first / $pin] > 0} {
+        set iterm [db_pin [sta_pin $pin]]
+        if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]
+            && [$iterm getSigType] ne "CLOCK" && ![sta::is_clock [sta_pin $pin]]} {
+          lappend pins $pin
+        }
+      }
+    } elseif {[regexp {\((VIOLATED|MET)\)} $line]} {
+      error "$::eco_label: line of the slew report not read: $line"
+    }
+  }
+  puts "$::eco_label: [llength $pins] memory inputs within [expr {round($margin * 100)}]% of their slew limit"
+  return [lsort -unique $pins]
+}
+
+# Drive a memory input from a free buffer nearer it than its driver
+# The buffer costs the pin's path its delay, so the pin must have setup slack
+# to spend.
+proc relieve_macro_pin {net iterm} {
+  set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  set setup [get_property [sta_pin $name] slack_max]
+  if {$setup ne "INF" && $setup < 0.5} {
+    puts [format "%s: %s has only %.3f ns of setup slack for a buffer" $::eco_label $name $setup]
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set reach [expr {min(250 * $::dbu, 0.8 * [distance [pin_point $driver] [pin_point $iterm]])}]
+  set buffer [take_spare {sg13g2_buf_4 sg13g2_buf_2} [pin_point $iterm] $reach]
+  if {$buffer eq ""} {
+    return 0
+  }
+  set output [use_spare $buffer]
+  [input_of $buffer] connect $net
+  $iterm disconnect
+  $iterm connect $output
+  puts "$::eco_label: [$buffer getName] drives $name"
+  return 1
+}
+
 proc sta_pin {name} {
   set slash [string last / $name]
   set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]

@@ -3,7 +3,8 @@
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-set eco_label "repair_$eco_mode"
+set eco_check [expr {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK)}]
+set eco_label [expr {$eco_check ? "check_$eco_mode" : "repair_$eco_mode"}]
 set spef_dir $::env(ECO_SPEF_DIR)
 set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
@@ -13,8 +14,10 @@ read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
 eco_constraints
 source eco/metal_spares.tcl
-set setup_margin 0.05
-set hold_margin 0.03
+# A check round (ECO_CHECK = 1) repairs only what misses its limit on the
+# wires that the last round's routing left.
+set setup_margin [expr {$eco_check ? 0.0 : 0.05}]
+set hold_margin [expr {$eco_check ? 0.0 : 0.03}]
 foreach corner {slow fast} {
   puts [format "%s: %s setup wns %.3f, hold wns %.3f before repair" $eco_label $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
@@ -24,6 +27,11 @@ eco_snapshot
 # Gather the repairs before any edit
 # A path that the timer found is no longer valid once a net changes, so every
 # pin is noted as a database pin first.
+# A memory input within 3% of its slew limit counts as a miss, since the
+# router reroutes the neighbours of every changed net: in run r30 both ECO
+# revisions ended with a context memory's data input at 0.5998 ns against
+# 0.5952 ns after the last round, whose own wires read no miss.
+set macro_margin 0.03
 set slew_pins {}
 set setup_paths {}
 if {$eco_mode eq "func"} {
@@ -31,6 +39,9 @@ if {$eco_mode eq "func"} {
     foreach name [violating_pins $check] {
       lappend slew_pins $check [db_pin [sta_pin $name]]
     }
+  }
+  foreach name [macro_slew_pins $macro_margin] {
+    lappend slew_pins max_slew [db_pin [sta_pin $name]]
   }
   foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
     -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
@@ -73,6 +84,9 @@ foreach {check iterm} $slew_pins {
     continue
   }
   dict set touched [$net getName] 1
+  if {$check eq "max_slew" && [[[$iterm getInst] getMaster] isBlock] && [relieve_macro_pin $net $iterm]} {
+    continue
+  }
   if {$check eq "max_fanout"} {
     foreach name [split_fanout $net $driver] {
       dict set touched $name 1
@@ -185,7 +199,14 @@ foreach item $hold_ends {
 }
 
 # Route the changed nets
+# A check round with nothing to repair leaves the wires as they are, so that
+# its reading is the result's.
 puts "$eco_label: $edits edits"
-eco_route_clean $report_dir
+set channel [open $report_dir/edits.txt w]
+puts $channel $edits
+close $channel
+if {$edits || !$eco_check} {
+  eco_route_clean $report_dir
+}
 restore_marks
 write_db $eco_out

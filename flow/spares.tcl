@@ -317,7 +317,19 @@ foreach clock {pclk reg_clk} {
 # Take the reset from the nearest flop of the clock
 # A reset net that already has eight loads is passed over for the next
 # nearest, so that no reset buffer goes over the fanout limit. The reset
-# synchronizers' own flops, on the reset ports, are passed over too.
+# synchronizers' own flops, on the reset ports, are passed over too, and so
+# are flops without a reset, whose RESET_B is tied high: in commit c18c32f's
+# placement the request synchronizer's flops were the nearest to the south
+# spares, which then took the tie as their reset.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc nearest_reset {clock x y} {
   set best ""
   set best_distance 1e18
@@ -326,7 +338,7 @@ proc nearest_reset {clock x y} {
     lassign [$inst getLocation] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     set net [[$inst findITerm RESET_B] getNet]
-    if {[llength [$net getBTerms]]} {
+    if {[llength [$net getBTerms]] || [tied $net]} {
       continue
     }
     if {$distance < $best_distance} {

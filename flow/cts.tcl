@@ -205,6 +205,7 @@ foreach iterm [$root_net getITerms] {
 }
 set root_out [trunk_buffer clkbuf_trunk_root $root_net $channel_x $pin_y]
 set tree_nets [list [[[$block findBTerm reg_clk] getNet] getName]]
+set gate_sides [dict create]
 foreach side {north south} {
   lassign [dict get $hub $side] hub_x hub_y
   set rise [expr {abs($hub_y - $pin_y)}]
@@ -234,6 +235,7 @@ foreach side {north south} {
     if {[$inst getMaster] eq $gate_master} {
       $inst setLocation $hub_x $hub_y
       $inst setPlacementStatus PLACED
+      dict set gate_sides [$inst getName] $side
       lappend heads $iterm
       lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
       continue
@@ -311,17 +313,39 @@ clock_tree_synthesis \
 # The tree builder moves each gate to the middle of its flops, and the
 # advance enable then had to reach gates all over the die: in run r18 its
 # gating check at lane 1's gate missed by 0.27 ns behind a string of weak
-# fanout buffers. Each gate goes back to its hub, where the enables arrive
-# as one group, and a strong buffer beside it drives the wire to its tree.
+# fanout buffers. Each gate goes back to the hub that it was given, where the
+# enables arrive as one group, and a strong buffer beside it drives the wire
+# to its tree. A buffer that the tree builder's repair put between the hub
+# and the gates goes to the hub too: in the placement of commit 44eaeae
+# (run r32) one such buffer fed four north gates, which were then taken for
+# south gates by their driver's name, and the error memory's flops were
+# clocked at 6.8 ns.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set gate_buffers 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $gate_master} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set side [expr {[string match clkbuf_trunk_north_* [[lindex [lmap iterm [$clock_net getITerms] {
-    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0] getName]] ? "north" : "south"}]
+  set driver [clock_driver [[$inst findITerm CLK] getNet]]
+  if {[dict exists $gate_sides [$inst getName]]} {
+    set side [dict get $gate_sides [$inst getName]]
+  } else {
+    set side [expr {[string match clkbuf_trunk_north_* [$driver getName]] ? "north" : "south"}]
+  }
   lassign [dict get $hub $side] hub_x hub_y
+  while {$driver ne "" && ![string match clkbuf_trunk_* [$driver getName]] && [$driver findITerm A] ne "NULL"} {
+    $driver setLocation $hub_x $hub_y
+    puts "cts: [$driver getName] in front of [$inst getName] brought to the $side hub"
+    set driver [clock_driver [[$driver findITerm A] getNet]]
+  }
   set gated [[$inst findITerm GCLK] getNet]
   incr gate_buffers
   set buffer [odb::dbInst_create $block $trunk_master clkbuf_gate_$gate_buffers]

@@ -879,9 +879,20 @@ findings, and the Fix column says what changed.
        and the ECO's rounds 2 to 4 read no slew miss.
      - high
      - A memory input within 3% of its slew limit counts as a miss in the
-       ECO's functional rounds and gets a free buffer nearer it than its driver. After the
-       fourth round, check rounds repair only what misses a limit on the
-       wires that the last routing left, until one changes nothing (at most
-       three).
+       ECO's functional rounds and gets a free buffer nearer it than its
+       driver. After the fourth round, check rounds repair only what misses
+       a limit on the wires that the last routing left, until one changes
+       nothing (at most three).
      - Sign-off's ``electrical`` on ``eco1`` and ``eco2`` (run r30 failed
-       before the change)
+       before the change; not yet run after it)
+   * - S22
+     - Found by run: the tree builder's clock-net repair can put a buffer
+       between a hub and its gates, and the step that brings the gates back
+       took a gate's side from its driver's name. In run r32 four north
+       gates went to the south hub and the balance padded every ``pclk``
+       flop towards 5.777 ns.
+     - high
+     - Each gate keeps the hub that it was given before the tree is built,
+       and a repair buffer in front of it goes to that hub too.
+     - The tree stage on run r32's placement (balance target 2.667 ns); the
+       own clock-tree check at the next clean build

@@ -1022,9 +1022,10 @@ Targets of release 1.2
 
 Each target is measured by sign-off or the project's own checks and given
 beside release 1.1's figure (run r20). The last column is the latest clean
-build, run r30 at commit 1dd6c70, which is not a release: both ECO revisions
-failed sign-off there on one memory input's slew (0.5998 ns against
-0.5952 ns) that the ECOs' rerouting left after their last repair round.
+build that ran to its end, run r30 at commit 1dd6c70, which is not a release
+and holds release 1.1's RTL: both ECO revisions failed sign-off there on one
+memory input's slew (0.5998 ns against 0.5952 ns) that the ECOs' rerouting
+left after their last repair round.
 
 ========================================  ================  ================  ================
 Figure                                    Target            Release 1.1       Run r30

@@ -410,3 +410,25 @@ by one). An empty cell means that the stage was not reached.
      - 41,336
      - 785,011
      - `r30 <r30-clean-build.rst>`_
+   * - r31
+     - c18c32f
+     - clean build, stopped at 16:10 during synthesis once continuous integration on the same commit failed the floorplan check (spare flops' reset on a tie)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r32 <r32-clean-build.rst>`_
+   * - r32
+     - 44eaeae
+     - clean build, stopped at 19:40 in the base's closure: the tree was about 4 ns late (balance target 5.777 ns); slack from the closure's own reading, cells and area after routing
+     - -0.452
+     - 
+     - +0.250 / +0.046
+     - 
+     - 0
+     - 43,278
+     - 814,080
+     - `r32 <r32-clean-build.rst>`_

@@ -25,8 +25,18 @@ the same build folder, passed on each revision again. Release 1.0 (commit e0d4a6
 The repository holds no tags, so a release is named by its commit; `git tag
 v1.1 551daa6` and `git tag v1.0 e0d4a6a` make the tags in a clone.
 
+The RTL at the current commit differs from release 1.1's in the register
+port alone: since commit 3036dc1 no access is performed while the register
+domain is in reset, so that an update command held on the port through
+`reg_rst_n` can no longer load the register defaults into the shadows while
+the pixel side loads (*Blonde-CFM specification*, section Configuration
+transfer; testbench run `reg_reset`, which now holds such a command). Release
+1.1 and every layout built so far have that fault. No layout of the current
+RTL has reached sign-off yet (below).
+
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
-RTL freeze). The block is built in three revisions: `base` (the frozen RTL),
+RTL freeze), and the register port's access decode changed after it for the
+failing test above. The block is built in three revisions: `base` (the frozen RTL),
 `eco1` (ECO 1, the residual clamp, applied by script to the routed base) and
 `eco2` (ECO 2, the stall flag, applied by script to `eco1`), which is the ECO
 revision handed over (*Blonde-CFM integration notes*, section Revisions).
@@ -83,6 +93,20 @@ Open in release 1.1:
 
 ### Release 1.2, in progress
 
+The first clean build of the current RTL, run r32 at commit 44eaeae
+([runs/r32](runs/r32-clean-build.rst)), passed the floorplan check (32 of 32)
+and was stopped in the base's closure: the tree builder's clock-net repair
+had put a buffer in front of four north clock gates, the step that brings
+gates back to their hubs then took them for south gates, and the balance
+padded every `pclk` flop towards 5.777 ns (closure's setup -0.452 ns).
+Commit 1a69e84 keeps each gate on the hub that it was given; the tree stage
+on r32's placement with it balanced at 2.667 ns (pass 1) and 2.296 to
+2.737 ns (pass 4). Routing, closure, the ECOs and sign-off have not run on
+it. Run r31 (commit c18c32f) was stopped during synthesis, once continuous
+integration failed the floorplan check on spare flops that had taken a tie
+as their reset (commit 44eaeae). The paragraphs and the table below are
+those of run r30, which built release 1.1's RTL.
+
 Release 1.2 designs spare cells into the base and makes ECO 1 and ECO 2
 changes of the metal and via layers alone (*Blonde-CFM specification*,
 section Spare cells and metal-only ECOs). It is not made, and release 1.1
@@ -130,15 +154,25 @@ spares that both ECOs use in red is [runs/r30-eco2.png](runs/r30-eco2.png).
 
 Open at the current commit:
 
-- The memory input's slew on both ECO revisions. The ECO's four repair
-  rounds each read no slew miss on their extracted wires, and sign-off read
-  0.5998 ns on the revision; the path from `u_context.write_lower[17]_reg`
-  to the pin is 0.145 ns slower in eco1 than in the base, so the ECO's
-  rerouting lengthened that net after the last round had judged it. Not yet
-  done: a margin for macro pins in the ECO repair, as the base's closure has
-  (10%), and a check after the last round's rerouting.
 - One `make signoff` at one commit from an empty build folder with every
-  revision passing, then `make release` and `runs/signoff.csv` from that run.
+  revision passing, on the current RTL, then `make release` and
+  `runs/signoff.csv` from that run. Until then the current RTL has no
+  signed-off layout, and the base and both ECO revisions of the register
+  port's mend are not laid out.
+- The memory input's slew on both ECO revisions of run r30 (0.5998 ns
+  against 0.5952 ns, left by the last round's rerouting). Since commit
+  c18c32f the ECO repair counts a memory input within 3% of its limit as a
+  miss and ends with check rounds on the last routing's wires, until one
+  changes nothing. This has run once, outside the flow, on run r32's routed
+  base (3 memory inputs listed, 4 edits); it has not run in an ECO stage.
+- The tree fix of commit 1a69e84 has run through the tree stage only
+  (development run d33 on r32's placement).
+- The register-reset case `reg_reset_update` (in the `reg_reset` run) has
+  known limits: it reads the load's edge from `in_ready`; each form has one
+  placement of the reset, with the load always taken, so the cancelled
+  update is not produced; no case holds one image under both
+  configurations, so each form runs twice, once with each frame's image,
+  and passes when exactly one matches.
 - The `[frozen] layers` list names TopVia1, TopMetal1, TopVia2 and TopMetal2,
   not Metal1 to Metal5 and their vias as the job words it: sign-off holds the
   layers that the list names unchanged (a stand-in with Metal1 named failed on
@@ -159,7 +193,8 @@ Open at the current commit:
 - Development runs of release 1.2: [r21](runs/r21-spares.rst),
   [r22](runs/r22-restitch.rst), [r23](runs/r23-diodes.rst),
   [r24](runs/r24-closure.rst), [r25](runs/r25-clean-base.rst),
-  [r26](runs/r26-clean-build.rst), [r27](runs/r27-clean-build.rst).
+  [r26](runs/r26-clean-build.rst), [r27](runs/r27-clean-build.rst),
+  [r32](runs/r32-clean-build.rst).
 
 The figures below are release 1.1's (run r20, commit 4b589fa).
 

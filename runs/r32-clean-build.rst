@@ -91,6 +91,23 @@ change (development run d33, six threads):
 Not run after the fix: routing, closure, any ECO, the own checks on a final
 database and sign-off.
 
+Checks of the current RTL without a layout
+==========================================
+
+r32's synthesis of all three revisions finished before the stop. On those
+netlists and the patched sources, with the testbench of commit 3036dc1:
+
+.. code-block:: text
+
+   base: gatesim 12 of 13 items passed (synth/test=reg_reset: passes from seed1, seed2, seed3, ones; every run alike)
+   eco1: gatesim 12 of 13 items passed; design 14 of 14, bench 16 of 16 (patched RTL)
+   eco2: gatesim 12 of 13 items passed; design 14 of 14, bench 16 of 16 (patched RTL)
+   eco2, run reg_reset: reg_reset_update drain: shadows hold frame 5's configuration whole, update loaded
+
+The one gatesim item left in each is the final netlist's, which needs the
+layout. Equivalence, crossings and the structure checks also read the final
+database and could not run.
+
 ECO repair's check round
 ========================
 

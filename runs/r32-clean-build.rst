@@ -1,6 +1,6 @@
-==========================================================================
+===========================================================================
 r32: clean build of commit 44eaeae, stopped in the base's closure on a tree
-==========================================================================
+===========================================================================
 
 Run r32 is ``make -j3 -k signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
 clone of commit 44eaeae with an empty build folder, started at 16:11 UTC. It

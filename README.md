@@ -25,8 +25,9 @@ the same build folder, passed on each revision again. Release 1.0 (commit e0d4a6
 The repository holds no tags, so a release is named by its commit; `git tag
 v1.1 551daa6` and `git tag v1.0 e0d4a6a` make the tags in a clone.
 
-The RTL at the current commit differs from release 1.1's in the register
-port alone: since commit 3036dc1 no access is performed while the register
+The RTL at the current commit differs in logic from release 1.1's in the
+register port alone (the output stage's only change is a comment): since
+commit 3036dc1 no access is performed while the register
 domain is in reset, so that an update command held on the port through
 `reg_rst_n` can no longer load the register defaults into the shadows while
 the pixel side loads (*Blonde-CFM specification*, section Configuration

@@ -88,8 +88,28 @@ change (development run d33, six threads):
    latency_slow.rpt: 2.107 (u_context.g_bank[2].u_row_a.u_sram/A_CLK) to 2.806 ns
                      (spare_registers_ff_pclk_15/CLK, a register island spare clocked later on purpose), skew 0.698 ns
 
-Not run after the fix: routing, closure, any ECO, the own checks on a final
-database and sign-off.
+d33 then routed that tree. After the flow's post-route repair (stage
+``6_3_eco``, its own extraction, before the closure), setup at slow was worse
+than r32's on a data path, not on the tree:
+
+.. code-block:: text
+
+   d33 6_2_detail: func slow setup wns -1.007 tns -10.441, hold -0.181 (slow) / -0.139 (fast); 41371 cells
+   d33 6_3_eco:    func slow setup wns -1.348 tns -14.653, hold -0.080 (slow) / -0.055 (fast); 41536 cells
+   worst path:     u_input.mode[2]_reg to u_context.g_bank[3].u_row_b.u_sram/A_MEN, the next five
+                   to other memories' enables
+     3  0.598 pF  slew 1.889  1.267 ns  place4872/X (sg13g2_buf_2)
+     8  0.482 pF  slew 1.524  1.167 ns  fanout9121/X (sg13g2_buf_2)
+
+The memory enable net from the input stage reaches every memory through
+two ``buf_2`` of the placement's repair, each driving about half a
+picofarad, and loses about 2.4 ns in them. Run r24's eco2 missed the same
+path (-0.386 ns) for another reason, a far spare's load on the enable's driver.
+In r32 the late tree hid it, because the memories' clocks were 3 ns late
+too. The closure's setup repair had not run on d33 when the session
+stopped, so whether it closes the path is not known. Not run after the
+fix: the closure, any ECO, the own checks on a final database and
+sign-off.
 
 Checks of the current RTL without a layout
 ==========================================
@@ -127,6 +147,7 @@ Floorplan check                       32 of 32      32 of 32        (r32's)
 Balance target, pass 1                              5.777 ns        2.667 ns
 Latest flop after balance, pass 4                   5.695 ns        2.737 ns
 Tree stage report, pclk latency                     4.037-6.780     2.107-2.806
+Post-route setup, slow (6_3_eco)                    -0.616          -1.348
 Closure, func setup before / after                  -0.390/-0.452
 Base sign-off                         PASS          not run         not run
 ====================================  ============  ==============  ============

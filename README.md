@@ -166,8 +166,11 @@ Open at the current commit:
   miss and ends with check rounds on the last routing's wires, until one
   changes nothing. This has run once, outside the flow, on run r32's routed
   base (3 memory inputs listed, 4 edits); it has not run in an ECO stage.
-- The tree fix of commit 1a69e84 has run through the tree stage only
-  (development run d33 on r32's placement).
+- The tree fix of commit 1a69e84 has run through routing only (development
+  run d33 on r32's placement). There the memory enable path from
+  `u_input.mode[2]_reg` read -1.348 ns at slow after the post-route repair,
+  through two `buf_2` of the placement's repair that each drive about
+  0.5 pF; the closure had not run on it.
 - The register-reset case `reg_reset_update` (in the `reg_reset` run) has
   known limits: it reads the load's edge from `in_ready`; each form has one
   placement of the reset, with the load always taken, so the cancelled

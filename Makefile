@@ -40,13 +40,13 @@ $(STAMPS)/synth-timing: $(NETLIST) flow/synth_timing.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/macros.py flow/pins.py flow/pin_order.csv FORCE ; $(stamp)
 $(STAMPS)/scan: $(FLOW_BUILD)/1_floorplan.odb flow/scan_replace.tcl FORCE ; $(stamp)
 $(STAMPS)/pdn: $(FLOW_BUILD)/1_scan.odb flow/pdn.tcl FORCE ; $(stamp)
-$(STAMPS)/place: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/spares.csv flow/scan_stitch.tcl \
+$(STAMPS)/place: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/buffer_chains.tcl flow/spares.tcl flow/spares.csv flow/scan_stitch.tcl \
   flow/scan_procs.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/groute: $(FLOW_BUILD)/3_place.odb flow/groute.tcl FORCE ; $(stamp)
 $(STAMPS)/timing: $(FLOW_BUILD)/3_place.odb flow/report_timing.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/tree: $(FLOW_BUILD)/3_place.odb flow/corners.tcl flow/cts.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/restitch: $(FLOW_BUILD)/5_0_tree.odb flow/scan_restitch.tcl flow/scan_procs.tcl FORCE ; $(stamp)
-$(STAMPS)/cts: $(FLOW_BUILD)/5_0_scan.odb flow/corners.tcl flow/balance.tcl flow/clock_trim.tcl flow/cts_repair.tcl \
+$(STAMPS)/cts: $(FLOW_BUILD)/5_0_scan.odb flow/corners.tcl flow/balance.tcl flow/clock_trim.tcl flow/cts_repair.tcl flow/buffer_chains.tcl \
   flow/shift_hold.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl flow/report_timing.tcl flow/route_eco.tcl \
   flow/post_route.tcl flow/clock_trim.tcl $(SDC) FORCE ; $(stamp)

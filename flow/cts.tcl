@@ -361,6 +361,53 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gate_buffers clock gates back at their hubs, each with a buffer"
 
+# Drive the enables of gates far from their logic on wires of their own
+# The placement's repair buffered each enable for gates that stood beside its
+# logic. At the hubs the same nets reach 400 to 900 um further: in development
+# run d33 two sg13g2_buf_2 of that repair drove 0.60 and 0.48 pF to the hubs'
+# gates, and the context memories' enables, which share those nets, missed
+# setup by 1.35 ns after routing. The gates of one net and hub are taken off
+# it behind a strong buffer beside its driver, so the logic's loads keep a
+# short net and only the gates' check waits for the long wire.
+set enable_master [[ord::get_db] findMaster sg13g2_buf_8]
+set enable_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master} {
+    continue
+  }
+  set enable [[$inst findITerm GATE] getNet]
+  set driver [clock_driver $enable]
+  if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
+    dict lappend enable_groups [list [$enable getName] $x $y] [$inst findITerm GATE]
+  }
+}
+set enable_buffers 0
+dict for {key iterms} $enable_groups {
+  lassign $key net_name gate_x gate_y
+  set enable [$block findNet $net_name]
+  set driver [clock_driver $enable]
+  incr enable_buffers
+  set buffer [odb::dbInst_create $block $enable_master gate_enable_$enable_buffers]
+  set far_net [odb::dbNet_create $block gate_enable_net_$enable_buffers]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm X] connect $far_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %d gate enables of %s at (%.0f, %.0f) um behind gate_enable_%d" [llength $iterms] $net_name \
+    [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}] $enable_buffers]
+}
+puts "cts: $enable_buffers enable buffers for gates far from their drivers"
+
 # Split clock nets over the fanout limit
 # The tree builder left the root of two small trees driving 16 and 32 leaf
 # buffers, over the kit's fanout limit of 8. Such a net's loads are taken in

@@ -33,6 +33,13 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_buffer_removal
+source flow/buffer_chains.tcl
+if {[remove_buffer_chains cts]} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

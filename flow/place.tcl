@@ -194,6 +194,8 @@ detailed_placement
 # Repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+source flow/buffer_chains.tcl
+remove_buffer_chains place
 detailed_placement
 optimize_mirroring
 check_placement -verbose

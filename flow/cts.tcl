@@ -81,6 +81,24 @@ proc flop_region {inst} {
   return [expr {[lindex [$inst getLocation] 0] < $::north_middle ? "west" : "east"}]
 }
 
+# Put a new buffer in front of some of a net's loads
+# The buffer drives the loads on a net of its own from the place given.
+proc drive_loads {input master inst_name net_name iterms x y {sig_type SIGNAL}} {
+  set block [$input getBlock]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  set load_net [odb::dbNet_create $block $net_name]
+  $load_net setSigType $sig_type
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $load_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Split the clock gates by side
 # A gate whose flops lie on both sides of the array gets a copy for its
 # smaller side, so that no gated net has to cross the array. Sign-off proves
@@ -392,17 +410,8 @@ dict for {key iterms} $enable_groups {
   set enable [$block findNet $net_name]
   set driver [clock_driver $enable]
   incr enable_buffers
-  set buffer [odb::dbInst_create $block $enable_master gate_enable_$enable_buffers]
-  set far_net [odb::dbNet_create $block gate_enable_net_$enable_buffers]
-  [$buffer findITerm A] connect $enable
-  [$buffer findITerm X] connect $far_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  lassign [$driver getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  drive_loads $enable $enable_master gate_enable_$enable_buffers gate_enable_net_$enable_buffers $iterms \
+    {*}[$driver getLocation]
   puts [format "cts: %d gate enables of %s at (%.0f, %.0f) um behind gate_enable_%d" [llength $iterms] $net_name \
     [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}] $enable_buffers]
 }
@@ -417,23 +426,15 @@ set fanout_splits 0
 
 # Move loads behind a new buffer at their centre
 proc buffer_loads {net master name iterms} {
-  set block [$net getBlock]
-  set buffer [odb::dbInst_create $block $master clkbuf_$name]
-  set load_net [odb::dbNet_create $block clknet_$name]
-  $load_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $load_net
   set x_sum 0
   set y_sum 0
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
     incr x_sum $x
     incr y_sum $y
-    $iterm disconnect
-    $iterm connect $load_net
   }
-  $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
+  drive_loads $net $master clkbuf_$name clknet_$name $iterms \
+    [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}] CLOCK
 }
 
 foreach net [$block getNets] {
@@ -544,19 +545,8 @@ foreach net [$block getNets] {
       continue
     }
     incr reach_splits
-    set buffer [odb::dbInst_create $block [expr {$parent eq $net ? $fanout_master : [$driver getMaster]}] \
-      clkbuf_reach_$reach_splits]
-    set group_net [odb::dbNet_create $block clknet_reach_$reach_splits]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $group_net
-    foreach load $group {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    $buffer setLocation {*}$centre
-    $buffer setPlacementStatus PLACED
+    drive_loads $parent [expr {$parent eq $net ? $fanout_master : [$driver getMaster]}] \
+      clkbuf_reach_$reach_splits clknet_reach_$reach_splits [lmap load $group {lindex $load 2}] {*}$centre CLOCK
   }
   puts "cts: [$net getName] reached [llength $loads] flops in [llength $groups] groups"
 }

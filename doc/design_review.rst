@@ -896,3 +896,21 @@ findings, and the Fix column says what changed.
        and a repair buffer in front of it goes to that hub too.
      - The tree stage on run r32's placement (balance target 2.667 ns); the
        own clock-tree check at the next clean build
+   * - S23
+     - Found by run: with the tree fixed (development run d33, the tree
+       stage of commit 1a69e84 on run r32's placement), post-route setup
+       missed by 1.35 ns on the context memories' enables and by 0.67 ns
+       in lane 1's product adder. The memory enable shares a net with the
+       clock gates' enables, which the tree stage moves to the hubs 400 to
+       900 um from the logic, so two ``sg13g2_buf_2`` of the placement's
+       repair drove 0.60 and 0.48 pF; and the product path ran through 29
+       ``sg13g2_buf_8`` within 50 um that the setup repair had strung
+       together.
+     - high
+     - Gates far from their enable's driver take the enable from a buffer
+       of their own beside the driver; strings of three or more repair
+       buffers are removed after each setup repair before routing (section
+       Closure after routing of the specification). On d33's placement the
+       removal took 94 buffers from 6 strings and the placement's worst
+       setup slack from -0.31 to -0.12 ns.
+     - Sign-off setup at the next clean build (run r33)

@@ -672,7 +672,10 @@ the wire to its tree, because the advance enable reaches the gates of a hub
 as one group, where gates spread over the die needed a long string of
 fanout buffers and missed the gating check (run r18). A gate receives the
 clock about 1.3 ns before its flops, which the gating check charges to the
-enable's path.
+enable's path. Gates that stand more than 150 um from their enable's driver
+once they are back at the hub take the enable from an ``sg13g2_buf_8`` beside
+the driver, one for each enable net and hub, so that the logic that shares the
+enable net, such as the memories' enables, keeps a short net.
 
 A memory's clock pin lies on the edge that faces its logic (row A south,
 row B and the error group's upper row north), and each memory hangs on the
@@ -730,6 +733,13 @@ take ``scan_en`` as their test enable, so every gated flop shifts, and
 
 Closure after routing
 ---------------------
+
+Before routing, each setup repair (at placement and after the tree) is
+followed by the removal of every string of three or more of its buffers, each
+driving only the next, within 200 um: the last of a string stays and keeps its
+load apart from the driver's other loads. The repair can leave such strings on
+a path that it then fails to mend, where they add delay and drive nothing that
+one buffer could not.
 
 Routing ends with two repair rounds on wires extracted at nominal, each of
 which routes again only the nets that it changed. A closure stage then works

@@ -50,7 +50,7 @@ $(STAMPS)/cts: $(FLOW_BUILD)/5_0_scan.odb flow/corners.tcl flow/balance.tcl flow
   flow/shift_hold.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl flow/report_timing.tcl flow/route_eco.tcl \
   flow/post_route.tcl flow/clock_trim.tcl $(SDC) FORCE ; $(stamp)
-$(STAMPS)/closure: $(FLOW_BUILD)/6_route.odb flow/corners.tcl flow/extract_corners.tcl flow/closure.tcl flow/post_route.tcl $(SDC) FORCE ; $(stamp)
+$(STAMPS)/closure: $(FLOW_BUILD)/6_route.odb flow/corners.tcl flow/extract_corners.tcl flow/closure.tcl flow/post_route.tcl flow/buffer_chains.tcl $(SDC) FORCE ; $(stamp)
 $(STAMPS)/final: $(FLOW_BUILD)/6_closed.odb flow/finish.tcl FORCE ; $(stamp)
 $(STAMPS)/gds: $(FLOW_BUILD)/6_final.def flow/gds.py FORCE ; $(stamp)
 $(STAMPS)/final-timing: $(FLOW_BUILD)/6_final.odb flow/report_timing.tcl $(SDC) FORCE ; $(stamp)

@@ -55,6 +55,17 @@ set before [cell_places]
 # repair_design with -slew_margin 10 left a memory input at 0.587 ns against
 # 0.595 ns, and the coupling of the wires that the round routed again took it
 # to 0.607 ns at sign-off.
+# Find a pin that a report names
+proc report_pin {pin report} {
+  set slash [string last / $pin]
+  set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+  set sta_pin [get_pins $inst_name/[string range $pin [expr {$slash + 1}] end]]
+  if {[llength $sta_pin] != 1} {
+    error "closure: pin $pin of the $report report was not found"
+  }
+  return $sta_pin
+}
+
 set leftover_margin 0.10
 proc buffer_leftovers {} {
   set buffered [dict create]
@@ -77,12 +88,7 @@ proc buffer_leftovers {} {
     }
     close $channel
     foreach pin [lsort -unique $pins] {
-      set slash [string last / $pin]
-      set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
-      set sta_pin [get_pins $inst_name/[string range $pin [expr {$slash + 1}] end]]
-      if {[llength $sta_pin] != 1} {
-        error "closure: pin $pin of the violation report was not found"
-      }
+      set sta_pin [report_pin $pin violation]
       set inst [sta::sta_to_db_inst [$sta_pin instance]]
       set iterm [$inst findITerm [get_property $sta_pin lib_pin_name]]
       set net [$iterm getNet]
@@ -126,6 +132,49 @@ proc buffer_leftovers {} {
       }
       puts "closure: buffered the $kind miss at $pin"
     }
+  }
+  return $count
+}
+
+# Put a buffer beside each slow driver of the worst setup paths
+# A driver counts as slow when its output slew at slow exceeds slew_limit ns
+# on a path with less than margin ns of slack.
+proc buffer_slow_drivers {margin slew_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report $::report_dir/slow_drivers.rpt
+  report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $margin \
+    -fields {fanout cap slew} -digits 3 -no_line_splits > $report
+  set channel [open $report]
+  set drivers {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line \
+          -> fanout cap slew delay time pin cell]} {
+      if {$slew > $slew_limit && ![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell]} {
+        lappend drivers $pin
+      }
+    } elseif {[regexp {^\s+\d+\s+[-0-9.]+\s+[-0-9.]+\s} $line]} {
+      error "closure: line of the slow-driver report not read: $line"
+    }
+  }
+  close $channel
+  set count 0
+  foreach pin [lsort -unique $drivers] {
+    set sta_pin [report_pin $pin slow-driver]
+    set inst [sta::sta_to_db_inst [$sta_pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $sta_pin lib_pin_name]] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    incr count
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name closure_driver_buffer_$count -net_name closure_driver_net_$count
+    puts "closure: buffered the slow driver $pin"
   }
   return $count
 }
@@ -180,6 +229,50 @@ if {!$hold_only} {
 if {$mode eq "func" && [info exists ::env(CLOSURE_SETUP)] && !$hold_only} {
   repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_pin_swap
   puts [format "closure: setup wns %.3f after its repair" [worst_slack -corner slow -max]]
+
+  # Remove the strings of buffers that the repair left
+  # In run r33 this repair strung 27, 18, 13 and 12 rebuffer cells on lane
+  # 1's product paths, and the routed result missed setup by 0.211 ns there.
+  # A cell beside a removed buffer counts as changed, so that its nets are
+  # routed again.
+  set neighbours [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        lappend names [[$other getInst] getName]
+      }
+    }
+    dict set neighbours [$inst getName] $names
+  }
+  source flow/buffer_chains.tcl
+  remove_buffer_chains closure
+  dict for {name names} $neighbours {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      continue
+    }
+    foreach other $names {
+      if {[[ord::get_db_block] findInst $other] ne "NULL"} {
+        dict unset before $other
+      }
+    }
+  }
+  puts [format "closure: setup wns %.3f after the strings' removal" [worst_slack -corner slow -max]]
+
+  # Buffer slow drivers on the paths still short of the margin
+  # Where a cell of one size drives a long wire, the repair strings buffers
+  # instead of putting one beside it: in run r33 an sg13g2_nand3_1 in lane 1's
+  # product adder drove 0.095 pF with a slew of 1.3 ns. A strong buffer beside
+  # such a driver takes its whole net.
+  puts "closure: [buffer_slow_drivers 0.15 0.8] slow drivers buffered"
+  puts [format "closure: setup wns %.3f after the slow drivers' buffers" [worst_slack -corner slow -max]]
 }
 repair_timing -hold -hold_margin 0.03
 legalize_changed $before $lock_others

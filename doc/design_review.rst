@@ -912,5 +912,23 @@ findings, and the Fix column says what changed.
        buffers are removed after each setup repair before routing (section
        Closure after routing of the specification). On d33's placement the
        removal took 94 buffers from 6 strings and the placement's worst
-       setup slack from -0.31 to -0.12 ns.
-     - Sign-off setup at the next clean build (run r33)
+       setup slack from -0.31 to -0.12 ns. In run r33 the closure's setup
+       repair strung 27, 18, 13 and 12 such buffers on lane 1's product
+       paths again, and setup missed by 0.211 ns at sign-off, so the
+       closure removes them too and then buffers drivers of one size
+       whose slew exceeds 0.8 ns on paths short of its margin (an
+       ``sg13g2_nand3_1`` at 1.3 ns there).
+     - Sign-off setup in runs r33 (before the closure's part of the fix)
+       and r34
+   * - S24
+     - Found by run: in run r34 ECO 2 put the stall flag's ``run[1]``
+       register on a register island spare 256 um from its place and took
+       two of its input cells from the context island, so the path from
+       ``in_valid`` ran over two island-to-island wires of about 0.09 pF
+       each and missed setup at slow by 0.332 ns after the ECO's repair.
+       The mapping's own estimate, on the placement, read +0.062 ns.
+     - high
+     - Open. The mapping should take a cone's cells from the island of the
+       register that it feeds, or the repair should move a cell of a
+       failing path to a free spare of its type nearer its loads.
+     - Sign-off's ``slack`` on ``eco2`` (run r34 failed)

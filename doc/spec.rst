@@ -734,12 +734,16 @@ take ``scan_en`` as their test enable, so every gated flop shifts, and
 Closure after routing
 ---------------------
 
-Before routing, each setup repair (at placement and after the tree) is
+Each setup repair at placement, after the tree and in the closure stage is
 followed by the removal of every string of three or more of its buffers, each
-driving only the next, within 200 um: the last of a string stays and keeps its
+driving only the next, within 200 um. The closure's removal reads the whole
+design, so it also takes strings that the rounds after routing left. The last of a string stays and keeps its
 load apart from the driver's other loads. The repair can leave such strings on
 a path that it then fails to mend, where they add delay and drive nothing that
-one buffer could not.
+one buffer could not. A cell of one size that drives a long wire is one such
+path, so the closure stage then puts an ``sg13g2_buf_8`` beside every driver
+other than a buffer or inverter whose output slew exceeds 0.8 ns at slow on a
+path with less than 0.15 ns of setup slack.
 
 Routing ends with two repair rounds on wires extracted at nominal, each of
 which routes again only the nets that it changed. A closure stage then works
@@ -1031,29 +1035,27 @@ Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each target is measured by sign-off or the project's own checks and given
-beside release 1.1's figure (run r20). The last column is the latest clean
-build that ran to its end, run r30 at commit 1dd6c70, which is not a release
-and holds release 1.1's RTL: both ECO revisions failed sign-off there on one
-memory input's slew (0.5998 ns against 0.5952 ns) that the ECOs' rerouting
-left after their last repair round.
+beside release 1.1's figure (run r20). The last column is run r34 at commit
+0651fc9, which is not a release and holds the current RTL, with the stages up
+to routing from the clean build r33.
 
 ========================================  ================  ================  ================
-Figure                                    Target            Release 1.1       Run r30
+Figure                                    Target            Release 1.1       Run r34
 ========================================  ================  ================  ================
 Base sign-off                             PASS              PASS              PASS
-Setup margin, slow                        met               +0.097 ns         +0.147 ns
-Hold margin, every corner                 met               +0.067 ns         +0.064 ns
-pclk skew over flops, slow (own)          at most 0.5 ns    0.438 ns          0.382 ns
-pclk latest flop, slow (own)              at most 2.5 ns    2.295 ns          2.360 ns
-Hold cells                                at most 1,000     390               282
-Power on the workload                     at most 89.75 mW  88.86 mW          89.492 mW
-Clock network power                       at most 30.4 mW   29.78 mW          30.027 mW
-Spares and ties, of placed instances      at most 5%        none              4.89%
+Setup margin, slow                        met               +0.097 ns         +0.228 ns
+Hold margin, every corner                 met               +0.067 ns         +0.066 ns
+pclk skew over flops, slow (own)          at most 0.5 ns    0.438 ns          0.317 ns
+pclk latest flop, slow (own)              at most 2.5 ns    2.295 ns          2.393 ns
+Hold cells                                at most 1,000     390               321
+Power on the workload                     at most 89.75 mW  88.86 mW          89.107 mW
+Clock network power                       at most 30.4 mW   29.78 mW          29.310 mW
+Spares and ties, of placed instances      at most 5%        none              4.86%
 ECO cells added and removed, reports      none              398 and 40        none
-ECO cells added and removed, sign-off     none                                none
+ECO cells added and removed, sign-off     none                                not ended
 ECO cells resized and moved               none              0 moved           none
-ECO 1's clamped loop, slow                setup met         79.9%, 1.745 ns   88.0%, 1.046 ns
-eco1 and eco2 sign-off                    PASS              PASS              FAIL, one slew
+ECO 1's clamped loop, slow                setup met         79.9%, 1.745 ns   86.4%, 1.180 ns
+eco1 and eco2 sign-off                    PASS              PASS              eco2 FAIL, setup
 ========================================  ================  ================  ================
 
 ECO 1, residual clamp
@@ -1097,6 +1099,7 @@ base, release 1.1              r20, flow's report          49.5%    4.39 ns
 ECO 1 placed as new cells      r16 (release 1.0)           81.4%    1.614 ns
 ECO 1 placed as new cells      r20 (release 1.1)           79.9%    1.745 ns
 ECO 1 on spare cells           r30 (not a release)         88.0%    1.046 ns
+ECO 1 on spare cells           r34 (not a release)         86.4%    1.180 ns
 =============================  ==========================  =======  =========
 
 On spares, the clamp cells stand in each lane's island instead of beside the

@@ -432,3 +432,25 @@ by one). An empty cell means that the stage was not reached.
      - 43,278
      - 814,080
      - `r32 <r32-clean-build.rst>`_
+   * - r33
+     - d581137
+     - clean build: base through sign-off (every group but slack passed; setup missed on lane 1's product adder after the closure strung repair buffers); ECO 1 stopped
+     - -0.211
+     - -0.407
+     - +0.251 / +0.066
+     - 0
+     - 0
+     - 41,622
+     - 788,417
+     - `r34 <r34-register-reset-layout.rst>`_
+   * - r34
+     - 0651fc9
+     - closure onward on r33's build folder: base signed off; eco1 and eco2 on spares; eco2 missed setup by 0.332 ns (its sign-off and eco1's drc had not ended at landing); slack is the base's
+     - +0.228
+     - 0.0
+     - +0.251 / +0.066
+     - 0
+     - 0
+     - 41,558
+     - 787,876
+     - `r34 <r34-register-reset-layout.rst>`_

@@ -32,8 +32,9 @@ domain is in reset, so that an update command held on the port through
 `reg_rst_n` can no longer load the register defaults into the shadows while
 the pixel side loads (*Blonde-CFM specification*, section Configuration
 transfer; testbench run `reg_reset`, which now holds such a command). Release
-1.1 and every layout built so far have that fault. No layout of the current
-RTL has reached sign-off yet (below).
+1.1 has that fault. Run r34 lays out the current RTL (below): the
+base passed sign-off and every own check, and eco2 misses setup at slow by
+0.332 ns on the stall flag's register, so the current RTL is not signed off.
 
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
 RTL freeze), and the register port's access decode changed after it for the
@@ -92,85 +93,87 @@ Open in release 1.1:
   trims' delay model reads short on extracted wires. The skew check passes the
   base by 12 ps, and the south strip's free flops still spread over 0.346 ns.
 
-### Release 1.2, in progress
+### Layout of the current RTL
 
-The first clean build of the current RTL, run r32 at commit 44eaeae
-([runs/r32](runs/r32-clean-build.rst)), passed the floorplan check (32 of 32)
-and was stopped in the base's closure: the tree builder's clock-net repair
-had put a buffer in front of four north clock gates, the step that brings
-gates back to their hubs then took them for south gates, and the balance
-padded every `pclk` flop towards 5.777 ns (closure's setup -0.452 ns).
-Commit 1a69e84 keeps each gate on the hub that it was given; the tree stage
-on r32's placement with it balanced at 2.667 ns (pass 1) and 2.296 to
-2.737 ns (pass 4). Routing, closure, the ECOs and sign-off have not run on
-it. Run r31 (commit c18c32f) was stopped during synthesis, once continuous
-integration failed the floorplan check on spare flops that had taken a tie
-as their reset (commit 44eaeae). The paragraphs and the table below are
-those of run r30, which built release 1.1's RTL.
+Run r33 ([runs/r34](runs/r34-register-reset-layout.rst)) is one `make -j3 -k
+signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder at commit
+d581137. Its base passed every own check and every sign-off group but
+`slack`, which missed setup by 0.211 ns on lane 1's product adder, where the
+closure's setup repair had strung 27 buffers. Commit 0651fc9 removes such
+strings after the closure's repair and buffers the slow driver left on that
+path. Run r34 is the same command at 0651fc9 on a copy of r33's build folder:
+every stage up to routing kept r33's result, because their inputs are the
+same at both commits (a stage reruns when the sha256 of its inputs changes),
+and the closure, the final layout, both ECO revisions, the views and the
+sign-off runs ran again. No run from an empty build folder at 0651fc9 has
+been made.
+
+In run r34 the base ended `SIGNOFF PASS` with every own check passing.
+ECO 1's revision passed every own check and every sign-off group that had
+ended when this was written; its `drc` had not. ECO 2's stage ended at
+-0.332 ns of setup at slow on the path from
+`in_valid` to `spare_registers_ff_pclk_10`, the register island spare that
+took `u_stall.run[1]_reg` 256 um from its place, through two cells of the
+context island that each drive about 0.09 pF; its first repair round took
+the path from -0.924 ns to -0.332 ns and no later round found a spare to
+mend it. eco2's sign-off had not ended when this was written.
 
 Release 1.2 designs spare cells into the base and makes ECO 1 and ECO 2
 changes of the metal and via layers alone (*Blonde-CFM specification*,
-section Spare cells and metal-only ECOs). It is not made, and release 1.1
-stays the release. In the clean build of commit 1dd6c70 (run r30,
-[runs/r30](runs/r30-clean-build.rst), one `make -j3 -k signoff THREADS=8
-SIGNOFF_ARGS=--record` from an empty build folder) the base passed sign-off
-and its own checks, and `make release-base` passed on it; both ECO revisions
-passed every own check, sign-off's `frozen` and their cell-count goals (0
-added, removed, resized and moved), and `make check-views` passed with only
-Metal1 to Metal5 and Via1 to Via4 differing between the base's and eco2's
-GDS. Both ECO revisions failed sign-off's `electrical` group on one memory
-input's slew, `u_context.g_bank[1].u_row_b.u_sram/A_DIN[17]`, 0.5998 ns
-against 0.5952 ns, which the base held below 0.573 ns and which no ECO repair
-round read over its limit (below). `make release-eco1` and `release-eco2`
-were not run, and `runs/signoff.csv` keeps release 1.1's recorded figures.
+section Spare cells and metal-only ECOs). The current flow builds it, but
+release 1.2 is not made (no `make release` has run on a layout of the current
+RTL), so release 1.1 stays the release.
 
-| Figure | Target of release 1.2 | Release 1.1 (r20, 4b589fa) | Run r30 (1dd6c70), not a release |
+| Figure | Target of release 1.2 | Release 1.1 (r20, 4b589fa) | Run r34 (0651fc9), not a release |
 |---|---|---|---|
-| Base sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed; `--release`: PASS, 30 passed |
-| Setup margin, slow (sign-off) | met, reported against +0.097 ns | +0.097 ns | +0.147 ns (`in_first` to `u_input.ready_q_reg/D`) |
-| Hold margin, every corner (sign-off) | met | +0.067 ns | +0.064 ns (fast, scan shift; +0.073 ns in the functional mode) |
-| pclk skew over flops, slow (own check) | at most 0.5 ns (check holds 0.45 ns) | 0.438 ns | 0.382 ns |
-| pclk latest flop, slow (own check) | at most 2.5 ns | 2.295 ns | 2.360 ns |
-| Hold cells | at most 1,000 | 390 | 282 |
-| Power on the workload (sign-off) | at most 89.75 mW | 88.86 mW | 89.492 mW, of it the spares 0.265 mW |
-| Clock network power (sign-off) | at most 30.4 mW | 29.78 mW | 30.027 mW, of it 0.026 mW into the spare flops' clock pins |
-| Spares and their ties (floorplan check) | at most 5% of the placed instances | none | 1,347 spares (40 of them `tiehi`) and 510 ties, 1,857 of 37,977 placed instances (4.89%), 19,583 um2, 0.243 uW leakage at typical |
-| Instances other than fill | reported | 39,452 | 41,348, of them 1,857 spares and ties (39,491 for the function, with 282 hold cells and 20 clock skew buffers) |
-| Scan wire before and after the restitch (flow) | reported | 825,376 um, chains not restitched | 828,405 -> 766,483 um |
-| eco1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 29 passed; electrical (one memory input's slew) |
-| eco1 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 321 added, 29 removed (ECO report) | 0, 0, 0, 0 (goals 7 of 7) |
-| ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 88.0%, slack 1.046 ns |
-| Spares used by ECO 1 and left (ECO report) | reported | | 297 used, 1,010 free (of them 65 `buf_2`, 43 `buf_4`, 61 delay cells, 54 flops, 67 diodes) |
-| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`, 29 passed; electrical (the same memory input); frozen 9 of 9 against the base, crossings 7 of 7, slack and DRC passed |
-| eco2 cells added, removed, resized, moved (sign-off goals) | 0, 0, 0, 0 | 77 added, 11 removed (ECO report) | 0, 0, 0, 0 (goals 7 of 7) |
-| Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 368 used, 939 free; lanes 190 used and 534 free, register block 141 and 80, context island 13 and 6; of the free 59 `buf_2`, 35 `buf_4`, 61 delay cells, 44 flops, 65 diodes |
-| Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | Metal1 to Metal5 and Via1 to Via4 only; the check failed, as it must, on a copy of the base's GDS with a shape added on Activ |
+| Base sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28 passed (`lock` not applicable: no locked copy beside the clone) |
+| Setup margin, slow (sign-off) | met, reported against +0.097 ns | +0.097 ns | +0.228 ns (`in_frame` to `u_input.ready_q_reg/D`) |
+| Hold margin, every corner (sign-off) | met | +0.067 ns | +0.066 ns (fast, scan shift, `scan_in[0]` to `u_xfer.coefficients[18]_reg`; +0.070 ns in the functional mode) |
+| pclk skew over flops, slow (own check) | at most 0.5 ns (check holds 0.45 ns) | 0.438 ns | 0.317 ns |
+| pclk latest flop, slow (own check) | at most 2.5 ns | 2.295 ns | 2.393 ns |
+| Hold cells | at most 1,000 | 390 | 321 |
+| Power on the workload (sign-off) | at most 89.75 mW | 88.86 mW | 89.107 mW, of it the spares 0.261 mW |
+| Clock network power (sign-off) | at most 30.4 mW | 29.78 mW | 29.310 mW, of it 0.026 mW into the spare flops' clock pins |
+| Spares and their ties (floorplan check) | at most 5% of the placed instances | none | 1,347 spares and 504 ties, 1,851 of 38,089 placed instances (4.86%), 19,539 um2, 0.242 uW leakage at typical |
+| Instances other than fill | reported | 39,452 | 41,570, of them 1,851 spares and ties (39,719 for the function, with 321 hold cells) |
+| Scan wire before and after the restitch (flow) | reported | 825,376 um, chains not restitched | 850,106 -> 769,328 um |
+| eco1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | every group that had ended passed (among them `frozen` 9 of 9, `slack`, `electrical`, `equiv`, `lvs`); `drc` had not ended |
+| eco1 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 321 added, 29 removed (ECO report) | 0, 0, 0, 0 (ECO report); sign-off's `goals` had not ended |
+| ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 86.4%, slack 1.180 ns |
+| Spares used by ECO 1 and left (ECO report) | reported | | 278 used, 1,029 free (of the free 70 `buf_2`, 42 `buf_4`, 61 delay cells, 54 flops, 69 diodes) |
+| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `slack` failed (setup -0.332 ns at slow, one endpoint); `frozen` 9 of 9, `crossings` 7 of 7 and `electrical` passed; the rest had not ended |
+| eco2 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 77 added, 11 removed (ECO report) | 0, 0, 0, 0 (ECO report) |
+| Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 347 used, 960 free; lanes 185 used and 539 free, register block 129 and 92, context island 14 and 5; of the free 62 `buf_2`, 38 `buf_4`, 61 delay cells, 44 flops, 64 diodes |
+| Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | not ended |
 
-Figures of run r30 come from its recorded sign-off runs (sign-off), the own
-checks of the same run (own check), its floorplan check, the ECO stages'
-reports and `scripts/clock_power.py` on the base's sign-off run; the hold
-cells and instances are counted on the base's final database. The base with
-its spares is [runs/r30-base.png](runs/r30-base.png), and eco2 with the
-spares that both ECOs use in red is [runs/r30-eco2.png](runs/r30-eco2.png).
+Figures of run r34 come from its recorded sign-off runs (sign-off), the own
+checks of the same run (own check), the floorplan check and the scan restitch
+of run r33, which r34 kept, the ECO stages' reports and
+`scripts/clock_power.py` on the base's sign-off run; the hold cells and
+instances are counted on the base's final database. The base with its spares is
+[runs/r34-base.png](runs/r34-base.png), and eco1 and eco2 with the spares
+that their ECOs use in red are [runs/r34-eco1.png](runs/r34-eco1.png) and
+[runs/r34-eco2.png](runs/r34-eco2.png).
 
 Open at the current commit:
 
-- One `make signoff` at one commit from an empty build folder with every
-  revision passing, on the current RTL, then `make release` and
-  `runs/signoff.csv` from that run. Until then the current RTL has no
-  signed-off layout, and the base and both ECO revisions of the register
-  port's mend are not laid out.
-- The memory input's slew on both ECO revisions of run r30 (0.5998 ns
-  against 0.5952 ns, left by the last round's rerouting). Since commit
-  c18c32f the ECO repair counts a memory input within 3% of its limit as a
-  miss and ends with check rounds on the last routing's wires, until one
-  changes nothing. This has run once, outside the flow, on run r32's routed
-  base (3 memory inputs listed, 4 edits); it has not run in an ECO stage.
-- The tree fix of commit 1a69e84 has run through routing only (development
-  run d33 on r32's placement). There the memory enable path from
-  `u_input.mode[2]_reg` read -1.348 ns at slow after the post-route repair,
-  through two `buf_2` of the placement's repair that each drive about
-  0.5 pF; the closure had not run on it.
+- eco2's setup at slow, -0.332 ns from `in_valid` to the stall flag's
+  `u_stall.run[1]` on `spare_registers_ff_pclk_10` (run r34's ECO report):
+  the mapping put the register 256 um from its place and its input logic
+  partly on the context island, and the repair's spares did not mend it.
+  Until it is mended, eco2 is not signed off, and neither `make release` nor
+  `runs/signoff.csv` has been taken from a layout of the current RTL
+  (`runs/signoff.csv` holds release 1.1's recorded figures).
+- A run from an empty build folder at the commit of the layout: run r34 kept
+  run r33's stages up to routing.
+- The hand-off views of r34 (`make views`, `make check-views`) had not ended
+  when this was written.
+- ECO 1's clamped loop takes 86.4% of the period on drive-1 spares (r34),
+  against 79.9% with new cells in release 1.1; its setup is met with
+  1.180 ns.
+- The ECO repair's fanout reading counts antenna diodes: in r34 it lists the
+  base's net `coefficients[10]` (5 cells, 9 diodes) as a miss in every round
+  after the first, which sign-off, counting diodes as capacitance, does not.
 - The register-reset case `reg_reset_update` (in the `reg_reset` run) has
   known limits: it reads the load's edge from `in_ready`; each form has one
   placement of the reset, with the load always taken, so the cancelled
@@ -178,27 +181,21 @@ Open at the current commit:
   configurations, so each form runs twice, once with each frame's image,
   and passes when exactly one matches.
 - The `[frozen] layers` list names TopVia1, TopMetal1, TopVia2 and TopMetal2,
-  not Metal1 to Metal5 and their vias as the job words it: sign-off holds the
-  layers that the list names unchanged (a stand-in with Metal1 named failed on
-  47 Metal1 changes), and `base_layers` holds the front end.
-- The register island's `pclk` spare flops, clocked about 0.2 ns later
-  since commit 2000ee8 to sit in the port-register window, start eco2's worst
-  setup path (+0.062 ns at slow, `spare_registers_ff_pclk_12` as a shadow bit
-  of ECO 1's bound to `g_lane[0].u_diffuse.residual[4]_reg`).
-- ECO 1's clamped loop takes 88.0% of the period on drive-1 spares, against
-  79.9% with new cells in release 1.1; its setup is met with 1.046 ns.
+  not Metal1 to Metal5 and their vias as release 1.2's targets word it:
+  sign-off holds the layers that the list names unchanged (a stand-in with
+  Metal1 named failed on 47 Metal1 changes), and `base_layers` holds the
+  front end.
+- The post-route repair rounds (`flow/route_eco.tcl`) are not followed by the
+  removal of buffer strings; the closure's removal reads the whole design
+  and takes any that they leave.
 - The ECO's mapping stage (`eco/apply.py`) keeps a tie that the patch empties
   by moving another free spare's input to it, but does not pass by a spare
-  whose taking would strand a tie, as the route and repair stages now do; no
-  tie was stranded there in runs r27 and r30.
-- Spare buffers are the scarce type: after both ECOs 59 `buf_2` and 35
-  `buf_4` remain, and the repair's splits took buffers up to 414 um away on a
-  few nets.
+  whose taking would strand a tie, as the route and repair stages do.
 - Development runs of release 1.2: [r21](runs/r21-spares.rst),
   [r22](runs/r22-restitch.rst), [r23](runs/r23-diodes.rst),
   [r24](runs/r24-closure.rst), [r25](runs/r25-clean-base.rst),
   [r26](runs/r26-clean-build.rst), [r27](runs/r27-clean-build.rst),
-  [r32](runs/r32-clean-build.rst).
+  [r30](runs/r30-clean-build.rst), [r32](runs/r32-clean-build.rst).
 
 The figures below are release 1.1's (run r20, commit 4b589fa).
 

@@ -161,7 +161,7 @@ Open at the current commit:
   `u_stall.run[1]` on `spare_registers_ff_pclk_10` (run r34's ECO report):
   the mapping put the register 256 um from its place and its input logic
   partly on the context island, and the repair's spares did not mend it.
-  Until it is mended, eco2 is not signed off, and neither `make release` nor
+  The miss stands in `signoff/pending`. Until it is mended, eco2 is not signed off, and neither `make release` nor
   `runs/signoff.csv` has been taken from a layout of the current RTL
   (`runs/signoff.csv` holds release 1.1's recorded figures).
 - A run from an empty build folder at the commit of the layout: run r34 kept

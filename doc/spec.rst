@@ -1052,7 +1052,7 @@ Power on the workload                     at most 89.75 mW  88.86 mW          89
 Clock network power                       at most 30.4 mW   29.78 mW          29.310 mW
 Spares and ties, of placed instances      at most 5%        none              4.86%
 ECO cells added and removed, reports      none              398 and 40        none
-ECO cells added and removed, sign-off     none                                not ended
+ECO cells added and removed, sign-off     none                                eco1 none
 ECO cells resized and moved               none              0 moved           none
 ECO 1's clamped loop, slow                setup met         79.9%, 1.745 ns   86.4%, 1.180 ns
 eco1 and eco2 sign-off                    PASS              PASS              eco2 FAIL, setup

@@ -15,10 +15,9 @@ folder, started at 23:53. Commit 0651fc9 changes only the closure stage
 against d581137, so every stage up to routing kept r33's result (a stage
 reruns when the sha256 of its inputs changes), and the closure, the final
 layout, both ECO revisions, the views and the sign-off runs ran again.
-The base passed sign-off and every own check. ECO 1's revision passed every
-own check and every sign-off group that had ended. ECO 2's revision missed
-setup at slow by 0.332 ns on the stall flag's register, so the current RTL is
-not signed off.
+The base and ECO 1's revision passed sign-off and every own check. ECO 2's
+revision missed setup at slow by 0.332 ns on the stall flag's register, so
+the current RTL is not signed off.
 
 Development run d33
 ===================
@@ -141,7 +140,8 @@ ECO 1
            pclk period at slow, 86.4%, slack 1.180 ns
    count:  0 added, removed, resized or moved; 568 nets rewired or new;
            spares: 1307 in the base, 278 used, 1029 free; 544 spare tie cells
-   own checks: clock tree 14 of 14 (skew 0.319 ns, latest flop 2.396 ns)
+   own checks: scan shift 16 of 16, four-state reset 10 of 10, clock tree 14 of 14
+               (skew 0.319 ns, latest flop 2.396 ns), TopMetal2 3 of 3
 
 .. code-block:: text
 
@@ -150,7 +150,11 @@ ECO 1
    PASS  electrical   19 of 19 items passed
    PASS  equiv        6 of 6 items passed
    PASS  lvs          11 of 11 items passed
-   (drc had not ended when the work was landed)
+   PASS  drc          3 of 3 items passed, 4253 s
+   PASS  goals        7 of 7 items passed
+   figures: power_mw=89.251 setup_slack_ns=0.22802 hold_slack_ns=0.064025 frozen_cells_added=0
+            frozen_cells_removed=0 frozen_cells_resized=0 frozen_cells_moved=0
+   SIGNOFF PASS blonde_cfm-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The first check round found nothing to repair, so the wires that sign-off
 reads are the ones that the last repair round judged. Rounds 3 to 5 each list
@@ -198,7 +202,7 @@ was still running when the work was landed; the groups above had ended.
 ``r34-eco2.png`` draws eco2 with the 347 spares that ECO 1 and ECO 2 use
 in red.
 
-Not run or not ended when the work was landed: eco1's ``drc`` and the
-rest of its sign-off, eco2's sign-off past the groups above, the hand-off
+Not run or not ended when the work was landed: eco2's sign-off past the
+groups above, the hand-off
 views and ``make check-views``, ``make release`` and a run from an empty
 build folder at commit 0651fc9.

@@ -445,7 +445,7 @@ by one). An empty cell means that the stage was not reached.
      - `r34 <r34-register-reset-layout.rst>`_
    * - r34
      - 0651fc9
-     - closure onward on r33's build folder: base signed off; eco1 and eco2 on spares; eco2 missed setup by 0.332 ns (its sign-off and eco1's drc had not ended at landing); slack is the base's
+     - closure onward on r33's build folder: base and eco1 signed off; eco2 missed setup by 0.332 ns (its sign-off had not ended at landing); slack is the base's
      - +0.228
      - 0.0
      - +0.251 / +0.066

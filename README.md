@@ -33,8 +33,9 @@ domain is in reset, so that an update command held on the port through
 the pixel side loads (*Blonde-CFM specification*, section Configuration
 transfer; testbench run `reg_reset`, which now holds such a command). Release
 1.1 has that fault. Run r34 lays out the current RTL (below): the
-base passed sign-off and every own check, and eco2 misses setup at slow by
-0.332 ns on the stall flag's register, so the current RTL is not signed off.
+base and eco1 passed sign-off and every own check, and eco2 misses setup at
+slow by 0.332 ns on the stall flag's register, so the current RTL is not
+signed off.
 
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
 RTL freeze), and the register port's access decode changed after it for the
@@ -109,8 +110,7 @@ sign-off runs ran again. No run from an empty build folder at 0651fc9 has
 been made.
 
 In run r34 the base ended `SIGNOFF PASS` with every own check passing.
-ECO 1's revision passed every own check and every sign-off group that had
-ended when this was written; its `drc` had not. ECO 2's stage ended at
+ECO 1's revision ended `SIGNOFF PASS` with every own check passing. ECO 2's stage ended at
 -0.332 ns of setup at slow on the path from
 `in_valid` to `spare_registers_ff_pclk_10`, the register island spare that
 took `u_stall.run[1]_reg` 256 um from its place, through two cells of the
@@ -137,8 +137,8 @@ RTL), so release 1.1 stays the release.
 | Spares and their ties (floorplan check) | at most 5% of the placed instances | none | 1,347 spares and 504 ties, 1,851 of 38,089 placed instances (4.86%), 19,539 um2, 0.242 uW leakage at typical |
 | Instances other than fill | reported | 39,452 | 41,570, of them 1,851 spares and ties (39,719 for the function, with 321 hold cells) |
 | Scan wire before and after the restitch (flow) | reported | 825,376 um, chains not restitched | 850,106 -> 769,328 um |
-| eco1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | every group that had ended passed (among them `frozen` 9 of 9, `slack`, `electrical`, `equiv`, `lvs`); `drc` had not ended |
-| eco1 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 321 added, 29 removed (ECO report) | 0, 0, 0, 0 (ECO report); sign-off's `goals` had not ended |
+| eco1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 29 passed; `frozen` 9 of 9; setup +0.228 ns, hold +0.064 ns |
+| eco1 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 321 added, 29 removed (ECO report) | 0, 0, 0, 0 (ECO report and sign-off's goals, 7 of 7) |
 | ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 86.4%, slack 1.180 ns |
 | Spares used by ECO 1 and left (ECO report) | reported | | 278 used, 1,029 free (of the free 70 `buf_2`, 42 `buf_4`, 61 delay cells, 54 flops, 69 diodes) |
 | eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `slack` failed (setup -0.332 ns at slow, one endpoint); `frozen` 9 of 9, `crossings` 7 of 7 and `electrical` passed; the rest had not ended |

@@ -78,8 +78,9 @@ the worst slack to +0.170 ns on those wires. Commit 0651fc9 makes both steps
 part of the closure's functional round.
 
 Every other group of r33's base sign-off passed, among them ``electrical``,
-``equiv``, ``crossings``, ``gatesim`` (24 of 24), ``lvs`` and ``routing``;
-``drc`` had not ended when r33 was left. Its own checks passed: floorplan 32
+``equiv``, ``crossings``, ``gatesim`` (24 of 24), ``lvs``, ``routing`` and
+``drc`` (3,558 s), so it ended ``SIGNOFF FAIL``, 27 passed, failed ``slack``.
+Its own checks passed: floorplan 32
 of 32, scan shift 16 of 16, four-state reset 10 of 10, clock tree 14 of 14
 (skew 0.317 ns over 5,243 flops, latest flop 2.393 ns), TopMetal2 3 of 3.
 
@@ -197,12 +198,23 @@ the context island for a register on the register island, and the wires
 between the islands cost about 2.5 ns. The repair had no free spare that
 mends it. The fix is not made: the mapping should take a cone's cells from
 the island of the register that it feeds, or the repair should move such a
-cell to a free spare of the same type nearer its loads. eco2's sign-off
-was still running when the work was landed; the groups above had ended.
+cell to a free spare of the same type nearer its loads. Every other group
+of eco2's sign-off that had ended passed; its ``drc`` and ``goals`` had not
+ended when the work was landed.
 ``r34-eco2.png`` draws eco2 with the 347 spares that ECO 1 and ECO 2 use
 in red.
 
-Not run or not ended when the work was landed: eco2's sign-off past the
-groups above, the hand-off
-views and ``make check-views``, ``make release`` and a run from an empty
-build folder at commit 0651fc9.
+``make check-views`` passed: each SDC of both views read alone, and the
+layer comparison failed, as it must, on a copy of the base's GDS with a
+shape added on Activ and passed on eco2's:
+
+.. code-block:: text
+
+   gds_layers: 35 layers compared in 464.8 s; differing: Metal1.drawing (8/0), Metal2.drawing (10/0),
+     Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Via3.drawing (49/0),
+     Metal4.drawing (50/0), Via4.drawing (66/0), Metal5.drawing (67/0)
+   gds_layers: PASS, only Metal1 to Metal5 and Via1 to Via4 differ
+
+Not run or not ended when the work was landed: eco2's ``drc`` and
+``goals``, ``make
+release`` and a run from an empty build folder at commit 0651fc9.

@@ -116,7 +116,9 @@ ECO 1's revision ended `SIGNOFF PASS` with every own check passing. ECO 2's stag
 took `u_stall.run[1]_reg` 256 um from its place, through two cells of the
 context island that each drive about 0.09 pF; its first repair round took
 the path from -0.924 ns to -0.332 ns and no later round found a spare to
-mend it. eco2's sign-off had not ended when this was written.
+mend it. eco2's sign-off failed `slack` on that path, and its other groups
+that had ended when this was written passed (`drc` and `goals` had not ended). `make
+check-views` passed on r34's views of the base and eco2.
 
 Release 1.2 designs spare cells into the base and makes ECO 1 and ECO 2
 changes of the metal and via layers alone (*Blonde-CFM specification*,
@@ -141,10 +143,10 @@ RTL), so release 1.1 stays the release.
 | eco1 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 321 added, 29 removed (ECO report) | 0, 0, 0, 0 (ECO report and sign-off's goals, 7 of 7) |
 | ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 86.4%, slack 1.180 ns |
 | Spares used by ECO 1 and left (ECO report) | reported | | 278 used, 1,029 free (of the free 70 `buf_2`, 42 `buf_4`, 61 delay cells, 54 flops, 69 diodes) |
-| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `slack` failed (setup -0.332 ns at slow, one endpoint); `frozen` 9 of 9, `crossings` 7 of 7 and `electrical` passed; the rest had not ended |
+| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `slack` failed (setup -0.332 ns at slow, one endpoint); every other group that had ended passed, among them `frozen` 9 of 9, `crossings` 7 of 7, `electrical` and `lvs`; `drc` and `goals` had not ended |
 | eco2 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 77 added, 11 removed (ECO report) | 0, 0, 0, 0 (ECO report) |
 | Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 347 used, 960 free; lanes 185 used and 539 free, register block 129 and 92, context island 14 and 5; of the free 62 `buf_2`, 38 `buf_4`, 61 delay cells, 44 flops, 64 diodes |
-| Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | not ended |
+| Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | Metal1 to Metal5 and Via1 to Via4 only; the check failed, as it must, on a copy of the base's GDS with a shape added on Activ |
 
 Figures of run r34 come from its recorded sign-off runs (sign-off), the own
 checks of the same run (own check), the floorplan check and the scan restitch
@@ -166,8 +168,6 @@ Open at the current commit:
   (`runs/signoff.csv` holds release 1.1's recorded figures).
 - A run from an empty build folder at the commit of the layout: run r34 kept
   run r33's stages up to routing.
-- The hand-off views of r34 (`make views`, `make check-views`) had not ended
-  when this was written.
 - ECO 1's clamped loop takes 86.4% of the period on drive-1 spares (r34),
   against 79.9% with new cells in release 1.1; its setup is met with
   1.180 ns.

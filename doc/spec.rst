@@ -999,7 +999,9 @@ corner, as sign-off extracts them, by wiring free spares into the paths. A
 free ``buf_2`` or ``buf_4`` within 80 um of a base cell on a failing path
 takes the spares that the ECO wired to that cell's net from afar, so that the
 base driver sees one input beside it. A free ``buf_2`` or ``buf_4`` splits a
-long or heavily loaded net whose driver is weaker than ``buf_8``, and a free
+heavily loaded net, and on a failing path it takes the loads of the longest
+net over 300 um whose driver is weaker than ``buf_8``, since a spare buffer
+after a stronger driver only slows the path. A free
 delay cell or buffer in front of an endpoint repairs hold. A memory input
 within 3% of its slew limit gets a free ``buf_2`` or ``buf_4`` nearer it than
 its driver and within 250 um, because the router also reroutes the neighbours

@@ -104,9 +104,11 @@ foreach {check iterm} $slew_pins {
 # A base net on the path that an ECO spare loads from afar first gets a free
 # buffer beside its driver for those loads. A spare cell on the path that
 # stands far from its pins is swapped for a free one of the same type nearer
-# them. Otherwise the longest net of the path is
-# buffered from its driver onward, if it is longer than 300 um, where a
-# buffer gains more than its own delay.
+# them. Otherwise the longest net of the path whose driver is weaker than a
+# sg13g2_buf_8 is buffered from its driver onward, if it is longer than
+# 300 um, where a buffer gains more than its own delay. A spare buffer is
+# weaker than a driver of eight or more: in the first round on run r23's
+# base, two spares put after a sg13g2_buf_8 made the path slower.
 foreach item $setup_paths {
   lassign $item endpoint slack outputs
   puts [format "%s: setup %.3f ns at %s" $eco_label $slack $endpoint]
@@ -137,25 +139,24 @@ foreach item $setup_paths {
       break
     }
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
-      set box [$net getTermBBox]
-      set length [expr {[$box dx] + [$box dy]}]
-      if {$length > $longest_length} {
-        set longest $net
-        set longest_length $length
-        set longest_driver $iterm
+    if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [expr {[$box dx] + [$box dy]}]
+    set strength 0
+    regexp {_(\d+)$} [[$inst getMaster] getName] -> strength
+    if {$strength >= 8} {
+      if {$length > 300 * $dbu} {
+        puts "$eco_label: [$net getName] is driven by a stronger cell than any spare buffer, left"
       }
+    } elseif {$length > $longest_length} {
+      set longest $net
+      set longest_length $length
+      set longest_driver $iterm
     }
   }
-  set strength 0
-  if {$longest ne ""} {
-    regexp {_(\d+)$} [[[$longest_driver getInst] getMaster] getName] -> strength
-  }
-  if {!$done && $longest ne "" && $strength >= 8} {
-    # A spare buffer is weaker than such a driver: in the first round on run
-    # r23's base, two spares put after a sg13g2_buf_8 made the path slower.
-    puts "$eco_label: [$longest getName] is driven by a stronger cell than any spare buffer, left"
-  } elseif {!$done && $longest ne "" && $longest_length > 300 * $dbu} {
+  if {!$done && $longest ne "" && $longest_length > 300 * $dbu} {
     foreach name [buffer_long_net $longest $longest_driver] {
       dict set touched $name 1
     }

@@ -393,16 +393,24 @@ proc isolate_loads {net driver reach} {
 # driver has eight loads left; in ECO 2 on run r23's base the bound's
 # buffers drove 18 loads and base nets took up to 12. Returns the nets that
 # changed.
+proc cell_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc split_fanout {net driver} {
   set nets {}
   for {set round 0} {$round < 3} {incr round} {
     set source [pin_point $driver]
     set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        set own [expr {[string match spare_* [[$iterm getInst] getName]] ? 1 : 0}]
-        lappend loads [list $own [distance [pin_point $iterm] $source] $iterm]
-      }
+    foreach iterm [cell_loads $net] {
+      set own [expr {[string match spare_* [[$iterm getInst] getName]] ? 1 : 0}]
+      lappend loads [list $own [distance [pin_point $iterm] $source] $iterm]
     }
     set count [llength $loads]
     if {$count <= $::fanout_limit} {

@@ -31,13 +31,22 @@ eco_snapshot
 # router reroutes the neighbours of every changed net: in run r30 both ECO
 # revisions ended with a context memory's data input at 0.5998 ns against
 # 0.5952 ns after the last round, whose own wires read no miss.
+# The timer counts antenna diodes in a net's fanout and sign-off does not, so
+# a fanout miss whose net drives no more than eight cells is left.
 set macro_margin 0.03
 set slew_pins {}
 set setup_paths {}
 if {$eco_mode eq "func"} {
   foreach check {max_fanout max_slew max_capacitance} {
     foreach name [violating_pins $check] {
-      lappend slew_pins $check [db_pin [sta_pin $name]]
+      set iterm [db_pin [sta_pin $name]]
+      if {$check eq "max_fanout" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"
+          && [llength [cell_loads [$iterm getNet]]] <= $fanout_limit} {
+        puts "$eco_label: fanout of [[$iterm getNet] getName] counts antenna diodes, [llength [cell_loads [$iterm getNet]]]\
+          cells, left"
+        continue
+      }
+      lappend slew_pins $check $iterm
     }
   }
   foreach name [macro_slew_pins $macro_margin] {

@@ -928,7 +928,12 @@ findings, and the Fix column says what changed.
        each and missed setup at slow by 0.332 ns after the ECO's repair.
        The mapping's own estimate, on the placement, read +0.062 ns.
      - high
-     - Open. The mapping should take a cone's cells from the island of the
-       register that it feeds, or the repair should move a cell of a
-       failing path to a free spare of its type nearer its loads.
-     - Sign-off's ``slack`` on ``eco2`` (run r34 failed)
+     - Mended in the repair: it judged only a failing path's longest net
+       and left it when a ``buf_8`` or stronger drove it, as a
+       ``sg13g2_buf_16`` drives this path's. It now passes by such nets and
+       buffers the longest of the rest over 300 um. On r34's eco2 route
+       result one ``buf_2`` beside the ``o21ai`` that drives the path's four
+       loads took the flow's worst setup at slow to +0.198 ns (development
+       run d35). The mapping still takes cells from more than one island.
+     - Sign-off's ``slack`` on ``eco2`` (run r34 failed; no later eco2
+       sign-off has ended)

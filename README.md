@@ -33,9 +33,10 @@ domain is in reset, so that an update command held on the port through
 the pixel side loads (*Blonde-CFM specification*, section Configuration
 transfer; testbench run `reg_reset`, which now holds such a command). Release
 1.1 has that fault. Run r34 lays out the current RTL (below): the
-base and eco1 passed sign-off and every own check, and eco2 misses setup at
-slow by 0.332 ns on the stall flag's register, so the current RTL is not
-signed off.
+base and eco1 passed sign-off and every own check, and eco2 missed setup at
+slow by 0.332 ns on the stall flag's register. Commit fc6bf43 mends the ECO
+repair that left that path, and no sign-off of an eco2 built with it has
+ended yet, so the current RTL is not signed off.
 
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
 RTL freeze), and the register port's access decode changed after it for the
@@ -159,21 +160,21 @@ that their ECOs use in red are [runs/r34-eco1.png](runs/r34-eco1.png) and
 
 Open at the current commit:
 
-- eco2's setup at slow, -0.332 ns from `in_valid` to the stall flag's
-  `u_stall.run[1]` on `spare_registers_ff_pclk_10` (run r34's ECO report):
-  the mapping put the register 256 um from its place and its input logic
-  partly on the context island, and the repair's spares did not mend it.
-  The miss stands in `signoff/pending`. Until it is mended, eco2 is not signed off, and neither `make release` nor
-  `runs/signoff.csv` has been taken from a layout of the current RTL
-  (`runs/signoff.csv` holds release 1.1's recorded figures).
+- eco2's setup at slow, -0.332 ns in run r34 from `in_valid` to the stall
+  flag's `u_stall.run[1]` on `spare_registers_ff_pclk_10`: the ECO repair
+  judged only the path's longest net, which a `sg13g2_buf_16` drives, and
+  left it. Since commit fc6bf43 it passes by nets of strong drivers and
+  buffers the longest of the rest; on r34's eco2 route result that put one
+  `buf_2` on the path, and the flow's extraction then read setup +0.198 ns at
+  slow (development run d35). No sign-off of an eco2 built at this commit
+  has ended yet, and neither `make release` nor `runs/signoff.csv` has been
+  taken from a layout of the current RTL (`runs/signoff.csv` holds release
+  1.1's recorded figures).
 - A run from an empty build folder at the commit of the layout: run r34 kept
   run r33's stages up to routing.
 - ECO 1's clamped loop takes 86.4% of the period on drive-1 spares (r34),
   against 79.9% with new cells in release 1.1; its setup is met with
   1.180 ns.
-- The ECO repair's fanout reading counts antenna diodes: in r34 it lists the
-  base's net `coefficients[10]` (5 cells, 9 diodes) as a miss in every round
-  after the first, which sign-off, counting diodes as capacitance, does not.
 - The register-reset case `reg_reset_update` (in the `reg_reset` run) has
   known limits: it reads the load's edge from `in_ready`; each form has one
   placement of the reset, with the load always taken, so the cancelled

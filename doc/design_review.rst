@@ -935,5 +935,6 @@ findings, and the Fix column says what changed.
        result one ``buf_2`` beside the ``o21ai`` that drives the path's four
        loads took the flow's worst setup at slow to +0.198 ns (development
        run d35). The mapping still takes cells from more than one island.
-     - Sign-off's ``slack`` on ``eco2`` (run r34 failed; no later eco2
-       sign-off has ended)
+     - Sign-off's ``slack`` on ``eco2``: run r34 failed; run r36, built
+       with the mended repair from an empty build folder, passed (worst
+       setup +0.198 ns at slow, on another path)

@@ -1037,12 +1037,12 @@ Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each target is measured by sign-off or the project's own checks and given
-beside release 1.1's figure (run r20). The last column is run r34 at commit
-0651fc9, which is not a release and holds the current RTL, with the stages up
-to routing from the clean build r33.
+beside release 1.1's figure (run r20). The last column is run r36 at commit
+64f74c8, a build from an empty build folder, which is not a release and holds
+the current RTL.
 
 ========================================  ================  ================  ================
-Figure                                    Target            Release 1.1       Run r34
+Figure                                    Target            Release 1.1       Run r36
 ========================================  ================  ================  ================
 Base sign-off                             PASS              PASS              PASS
 Setup margin, slow                        met               +0.097 ns         +0.228 ns
@@ -1054,10 +1054,10 @@ Power on the workload                     at most 89.75 mW  88.86 mW          89
 Clock network power                       at most 30.4 mW   29.78 mW          29.310 mW
 Spares and ties, of placed instances      at most 5%        none              4.86%
 ECO cells added and removed, reports      none              398 and 40        none
-ECO cells added and removed, sign-off     none                                eco1 none
+ECO cells added and removed, sign-off     none                                none
 ECO cells resized and moved               none              0 moved           none
 ECO 1's clamped loop, slow                setup met         79.9%, 1.745 ns   86.4%, 1.180 ns
-eco1 and eco2 sign-off                    PASS              PASS              eco2 FAIL, setup
+eco1 and eco2 sign-off                    PASS              PASS              PASS
 ========================================  ================  ================  ================
 
 ECO 1, residual clamp
@@ -1101,7 +1101,7 @@ base, release 1.1              r20, flow's report          49.5%    4.39 ns
 ECO 1 placed as new cells      r16 (release 1.0)           81.4%    1.614 ns
 ECO 1 placed as new cells      r20 (release 1.1)           79.9%    1.745 ns
 ECO 1 on spare cells           r30 (not a release)         88.0%    1.046 ns
-ECO 1 on spare cells           r34 (not a release)         86.4%    1.180 ns
+ECO 1 on spare cells           r36 (not a release)         86.4%    1.180 ns
 =============================  ==========================  =======  =========
 
 On spares, the clamp cells stand in each lane's island instead of beside the

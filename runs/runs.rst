@@ -454,3 +454,25 @@ by one). An empty cell means that the stage was not reached.
      - 41,558
      - 787,876
      - `r34 <r34-register-reset-layout.rst>`_
+   * - r35
+     - b335997 to 64f74c8
+     - clean build on a machine that was shut down during eco2's repair rounds: base signed off (its figures read from the logs while it ran, lost with the machine); eco1's sign-off had not ended
+     - +0.228
+     - 0.0
+     - +0.251 / +0.066
+     - 0
+     - 0
+     - 
+     - 
+     - `r36 <r36-clean-build.rst>`_
+   * - r36
+     - 64f74c8
+     - clean build, empty build folder: base, eco1 and eco2 signed off, views checked, figures recorded; slack is the base's (eco2 +0.198 / +0.063)
+     - +0.228
+     - 0.0
+     - +0.251 / +0.066
+     - 0
+     - 0
+     - 41,558
+     - 787,876
+     - `r36 <r36-clean-build.rst>`_

@@ -32,11 +32,11 @@ domain is in reset, so that an update command held on the port through
 `reg_rst_n` can no longer load the register defaults into the shadows while
 the pixel side loads (*Blonde-CFM specification*, section Configuration
 transfer; testbench run `reg_reset`, which now holds such a command). Release
-1.1 has that fault. Run r34 lays out the current RTL (below): the
-base and eco1 passed sign-off and every own check, and eco2 missed setup at
-slow by 0.332 ns on the stall flag's register. Commit fc6bf43 mends the ECO
-repair that left that path, and no sign-off of an eco2 built with it has
-ended yet, so the current RTL is not signed off.
+1.1 has that fault. Run r36 lays out the current RTL from an empty build
+folder at commit 64f74c8 (below): the base, eco1 and eco2 each ended
+`SIGNOFF PASS` with every own check passing, and `make check-views` passed.
+Release 1.2, which would carry that layout, is not made (no `make release`
+has run on it), so release 1.1 stays the release.
 
 RTL freeze is declared at commit 3dbdf53 (*Blonde-CFM specification*, section
 RTL freeze), and the register port's access decode changed after it for the
@@ -97,39 +97,34 @@ Open in release 1.1:
 
 ### Layout of the current RTL
 
-Run r33 ([runs/r34](runs/r34-register-reset-layout.rst)) is one `make -j3 -k
-signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder at commit
-d581137. Its base passed every own check and every sign-off group but
-`slack`, which missed setup by 0.211 ns on lane 1's product adder, where the
-closure's setup repair had strung 27 buffers. Commit 0651fc9 removes such
-strings after the closure's repair and buffers the slow driver left on that
-path. Run r34 is the same command at 0651fc9 on a copy of r33's build folder:
-every stage up to routing kept r33's result, because their inputs are the
-same at both commits (a stage reruns when the sha256 of its inputs changes),
-and the closure, the final layout, both ECO revisions, the views and the
-sign-off runs ran again. No run from an empty build folder at 0651fc9 has
-been made.
+Run r36 ([runs/r36](runs/r36-clean-build.rst)) is one `make -j2 -k
+final-timing test-floorplan signoff THREADS=8 SIGNOFF_ARGS=--record` on a
+clone of commit 64f74c8 with an empty build folder. It built the base with
+its spares, ECO 1 and ECO 2 as changes of the metal and via layers on it,
+and the views, ran every own check, `make check-views` and the three
+recorded sign-off runs:
 
-In run r34 the base ended `SIGNOFF PASS` with every own check passing.
-ECO 1's revision ended `SIGNOFF PASS` with every own check passing. ECO 2's stage ended at
--0.332 ns of setup at slow on the path from
-`in_valid` to `spare_registers_ff_pclk_10`, the register island spare that
-took `u_stall.run[1]_reg` 256 um from its place, through two cells of the
-context island that each drive about 0.09 pF; its first repair round took
-the path from -0.924 ns to -0.332 ns and no later round found a spare to
-mend it. eco2's sign-off failed `slack` on that path, and its other groups
-that had ended when this was written passed (`drc` and `goals` had not ended). `make
-check-views` passed on r34's views of the base and eco2.
+| Revision | Sign-off (run r36, commit 64f74c8) |
+|---|---|
+| base | `SIGNOFF PASS blonde_cfm-base`, 28 passed (`lock` not applicable: no locked copy beside the clone) |
+| eco1 | `SIGNOFF PASS blonde_cfm-eco1`, 29 passed |
+| eco2 | `SIGNOFF PASS blonde_cfm-eco2`, 29 passed |
+
+Their figures are in [runs/signoff.csv](runs/signoff.csv) as r36 recorded
+them (rows `blonde_cfm-base`, `blonde_cfm-eco1`, `blonde_cfm-eco2`; release
+1.1's recorded figures are in that file at commit 551daa6). r36's
+figures of the base and eco1 equal those of run r34, which had taken run
+r33's stages up to routing from an earlier build folder.
 
 Release 1.2 designs spare cells into the base and makes ECO 1 and ECO 2
 changes of the metal and via layers alone (*Blonde-CFM specification*,
-section Spare cells and metal-only ECOs). The current flow builds it, but
-release 1.2 is not made (no `make release` has run on a layout of the current
-RTL), so release 1.1 stays the release.
+section Spare cells and metal-only ECOs). Run r36 builds it, but release
+1.2 is not made (no `make release` has run on a layout of the current RTL),
+so release 1.1 stays the release.
 
-| Figure | Target of release 1.2 | Release 1.1 (r20, 4b589fa) | Run r34 (0651fc9), not a release |
+| Figure | Target of release 1.2 | Release 1.1 (r20, 4b589fa) | Run r36 (64f74c8), not a release |
 |---|---|---|---|
-| Base sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28 passed (`lock` not applicable: no locked copy beside the clone) |
+| Base sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28 passed |
 | Setup margin, slow (sign-off) | met, reported against +0.097 ns | +0.097 ns | +0.228 ns (`in_frame` to `u_input.ready_q_reg/D`) |
 | Hold margin, every corner (sign-off) | met | +0.067 ns | +0.066 ns (fast, scan shift, `scan_in[0]` to `u_xfer.coefficients[18]_reg`; +0.070 ns in the functional mode) |
 | pclk skew over flops, slow (own check) | at most 0.5 ns (check holds 0.45 ns) | 0.438 ns | 0.317 ns |
@@ -144,37 +139,37 @@ RTL), so release 1.1 stays the release.
 | eco1 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 321 added, 29 removed (ECO report) | 0, 0, 0, 0 (ECO report and sign-off's goals, 7 of 7) |
 | ECO 1's clamped loop, slow (ECO's report) | closes with setup met | 79.9%, slack 1.745 ns | 86.4%, slack 1.180 ns |
 | Spares used by ECO 1 and left (ECO report) | reported | | 278 used, 1,029 free (of the free 70 `buf_2`, 42 `buf_4`, 61 delay cells, 54 flops, 69 diodes) |
-| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `slack` failed (setup -0.332 ns at slow, one endpoint); every other group that had ended passed, among them `frozen` 9 of 9, `crossings` 7 of 7, `electrical` and `lvs`; `drc` and `goals` had not ended |
-| eco2 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 77 added, 11 removed (ECO report) | 0, 0, 0, 0 (ECO report) |
-| Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 347 used, 960 free; lanes 185 used and 539 free, register block 129 and 92, context island 14 and 5; of the free 62 `buf_2`, 38 `buf_4`, 61 delay cells, 44 flops, 64 diodes |
+| eco2 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 29 passed; `frozen` 9 of 9 against the base, `crossings` 7 of 7; setup +0.198 ns (`in_frame` to `u_input.ready_q_reg/D`), hold +0.063 ns |
+| eco2 cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | 77 added, 11 removed (ECO report) | 0, 0, 0, 0 (ECO report and sign-off's goals, 7 of 7) |
+| Spares used by ECO 1 and ECO 2 and left (ECO report) | reported | | 349 used, 958 free; lanes 185 used and 539 free, register block 130 and 91, context island 15 and 4; of the free 61 `buf_2`, 37 `buf_4`, 61 delay cells, 44 flops, 64 diodes |
 | Layers that differ between the base's and eco2's GDS (`make check-views`) | Metal1 to Metal5 and Via1 to Via4 only | Activ, GatPoly, Cont, pSD, NWell, TEXT, Recog.diode and the metals | Metal1 to Metal5 and Via1 to Via4 only; the check failed, as it must, on a copy of the base's GDS with a shape added on Activ |
 
-Figures of run r34 come from its recorded sign-off runs (sign-off), the own
-checks of the same run (own check), the floorplan check and the scan restitch
-of run r33, which r34 kept, the ECO stages' reports and
-`scripts/clock_power.py` on the base's sign-off run; the hold cells and
-instances are counted on the base's final database. The base with its spares is
-[runs/r34-base.png](runs/r34-base.png), and eco1 and eco2 with the spares
-that their ECOs use in red are [runs/r34-eco1.png](runs/r34-eco1.png) and
-[runs/r34-eco2.png](runs/r34-eco2.png).
+Figures of run r36 come from its recorded sign-off runs (sign-off), its
+own checks (own check), its floorplan check and scan restitch, the ECO
+stages' reports and `scripts/clock_power.py` on the base's sign-off run; the
+hold cells and instances are counted on the base's final database. The base
+with its spares is [runs/r34-base.png](runs/r34-base.png) and eco1 with the
+spares that ECO 1 uses in red is [runs/r34-eco1.png](runs/r34-eco1.png):
+drawn from r36's final DEFs, the pictures are byte for byte r34's. eco2 with
+the spares that both ECOs use in red is
+[runs/r36-eco2.png](runs/r36-eco2.png).
 
 Open at the current commit:
 
-- eco2's setup at slow, -0.332 ns in run r34 from `in_valid` to the stall
-  flag's `u_stall.run[1]` on `spare_registers_ff_pclk_10`: the ECO repair
-  judged only the path's longest net, which a `sg13g2_buf_16` drives, and
-  left it. Since commit fc6bf43 it passes by nets of strong drivers and
-  buffers the longest of the rest; on r34's eco2 route result that put one
-  `buf_2` on the path, and the flow's extraction then read setup +0.198 ns at
-  slow (development run d35). No sign-off of an eco2 built at this commit
-  has ended yet, and neither `make release` nor `runs/signoff.csv` has been
-  taken from a layout of the current RTL (`runs/signoff.csv` holds release
-  1.1's recorded figures).
-- A run from an empty build folder at the commit of the layout: run r34 kept
-  run r33's stages up to routing.
-- ECO 1's clamped loop takes 86.4% of the period on drive-1 spares (r34),
+- Release 1.2: `make release` has not run on a layout of the current RTL.
+- ECO 1's clamped loop takes 86.4% of the period on drive-1 spares (r36),
   against 79.9% with new cells in release 1.1; its setup is met with
   1.180 ns.
+- ECO 2's mapping takes a cone's cells from more than one island: the stall
+  flag's `run[1]` stands on a register island spare 256 um from its place
+  with input cells from the context island, and the ECO repair mends the
+  path with a spare buffer (r36: sign-off's worst eco2 setup is +0.198 ns,
+  on another path). One of the repair's four eco2 edits in r36 spends a
+  spare buffer on a context memory's enable path that an earlier edit of
+  the same round had mended.
+- The ECO repair reads the fanout of the base's net `coefficients[10]` as 14
+  loads, 9 of them antenna diodes, and leaves it, since it drives no more
+  than eight cells; sign-off passes it.
 - The register-reset case `reg_reset_update` (in the `reg_reset` run) has
   known limits: it reads the load's edge from `in_ready`; each form has one
   placement of the reset, with the load always taken, so the cancelled
@@ -196,7 +191,8 @@ Open at the current commit:
   [r22](runs/r22-restitch.rst), [r23](runs/r23-diodes.rst),
   [r24](runs/r24-closure.rst), [r25](runs/r25-clean-base.rst),
   [r26](runs/r26-clean-build.rst), [r27](runs/r27-clean-build.rst),
-  [r30](runs/r30-clean-build.rst), [r32](runs/r32-clean-build.rst).
+  [r30](runs/r30-clean-build.rst), [r32](runs/r32-clean-build.rst),
+  [r34](runs/r34-register-reset-layout.rst).
 
 The figures below are release 1.1's (run r20, commit 4b589fa).
 
